@@ -23,3 +23,8 @@ lint:
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF OF EVERY LEVEL
+# Runs for hours, outside CI. Verdicts and logs are in build/signoff_logs.
+signoff:
+	bash scripts/signoff.sh

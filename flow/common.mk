@@ -50,6 +50,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_repair.tcl

@@ -32,7 +32,8 @@ flow-dalmatian_lpm-report:
 # One openroad session for each corner, so that each view keeps its own
 # corner's delays, and port drivers are left out of the constraints.
 ABSTRACT_DIR := $(CURDIR)/build/flow/abstracts
-ABSTRACT_STAGE ?= 3_place
+ABSTRACT_STAGE ?= 6_final
+abstract_spef = $(if $(filter 6_final,$(ABSTRACT_STAGE)),ABSTRACT_SPEF=$(call partition_results,$(1))/6_final.spef)
 ABSTRACT_CORNERS := slow typ fast
 ABSTRACT_PARTITIONS := lpm_root lpm_group
 
@@ -43,7 +44,7 @@ $(ABSTRACT_DIR)/$(1)_$(2).lib: $(call partition_results,$(1))/$(ABSTRACT_STAGE).
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	  WORK_HOME=$(ABSTRACT_DIR)/work NUM_CORES=$(TOP_THREADS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
-	  ABSTRACT_ODB=$$< ABSTRACT_SDC=$(CURDIR)/flow/constraints/$(1).sdc \
+	  ABSTRACT_ODB=$$< $(call abstract_spef,$(1)) ABSTRACT_SDC=$(CURDIR)/flow/constraints/$(1).sdc \
 	  ABSTRACT_CORNER=$(2) ABSTRACT_DIR=$(ABSTRACT_DIR)
 endef
 

@@ -1,6 +1,12 @@
 include = "signoff/dalmatian_lpm.limits.toml"
 design = "designs/dalmatian_lpm.json"
 
+# LAYOUT
+[files]
+synth = "build/flow/dalmatian_lpm/results/asap7/dalmatian_lpm/base/1_2_yosys.v"
+odb = "build/flow/dalmatian_lpm/results/asap7/dalmatian_lpm/base/6_final.odb"
+gds = "build/flow/dalmatian_lpm/results/asap7/dalmatian_lpm/base/6_final.gds"
+
 # TIMING MODES
 [[mode]]
 name = "func"
@@ -77,9 +83,11 @@ model = ["model/fakeram_256x128.sv"]
 [[macro]]
 name = "lpm_root"
 lef = "build/flow/abstracts/lpm_root.lef"
+gds = "build/flow/lpm_root/results/asap7/lpm_root/base/6_final.gds"
 lib = { slow = "build/flow/abstracts/lpm_root_slow.lib", typical = "build/flow/abstracts/lpm_root_typ.lib", fast = "build/flow/abstracts/lpm_root_fast.lib" }
 
 [[macro]]
 name = "lpm_group"
 lef = "build/flow/abstracts/lpm_group.lef"
+gds = "build/flow/lpm_group/results/asap7/lpm_group/base/6_final.gds"
 lib = { slow = "build/flow/abstracts/lpm_group_slow.lib", typical = "build/flow/abstracts/lpm_group_typ.lib", fast = "build/flow/abstracts/lpm_group_fast.lib" }

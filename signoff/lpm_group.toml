@@ -1,6 +1,12 @@
 include = "signoff/lpm_group.limits.toml"
 design = "designs/lpm_group.json"
 
+# LAYOUT
+[files]
+synth = "build/flow/lpm_group/results/asap7/lpm_group/base/1_2_yosys.v"
+odb = "build/flow/lpm_group/results/asap7/lpm_group/base/6_final.odb"
+gds = "build/flow/lpm_group/results/asap7/lpm_group/base/6_final.gds"
+
 # TIMING MODES
 [[mode]]
 name = "func"

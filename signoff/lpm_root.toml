@@ -1,6 +1,12 @@
 include = "signoff/lpm_root.limits.toml"
 design = "designs/lpm_root.json"
 
+# LAYOUT
+[files]
+synth = "build/flow/lpm_root/results/asap7/lpm_root/base/1_2_yosys.v"
+odb = "build/flow/lpm_root/results/asap7/lpm_root/base/6_final.odb"
+gds = "build/flow/lpm_root/results/asap7/lpm_root/base/6_final.gds"
+
 # TIMING MODES
 [[mode]]
 name = "func"

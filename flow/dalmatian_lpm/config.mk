@@ -9,6 +9,8 @@ TOP_SCRIPTS             = $(PROJECT_DIR)/flow/scripts
 # PARTITION ABSTRACTS
 export ADDITIONAL_LEFS  = $(ABSTRACT_DIR)/lpm_root.lef $(ABSTRACT_DIR)/lpm_group.lef
 export ADDITIONAL_LIBS  = $(ABSTRACT_DIR)/lpm_root_slow.lib $(ABSTRACT_DIR)/lpm_group_slow.lib
+export ADDITIONAL_GDS   = $(PROJECT_DIR)/build/flow/lpm_root/results/asap7/lpm_root/base/6_final.gds \
+                          $(PROJECT_DIR)/build/flow/lpm_group/results/asap7/lpm_group/base/6_final.gds
 
 # CORNERS
 export CORNER           = WC
@@ -52,11 +54,23 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export M7_RESERVED_PERIOD = 192
 export PDN_TCL          = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export PLACE_DENSITY    = 0.50
 export TNS_END_PERCENT  = 100
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export TOP_SCAN_CHAINS  = 10:clk 11:hclk
+
+# CLOCK TREE AND REPAIR
+# The partitions' clock pins carry their tree's latency in the views, and the
+# tree builder balances the strip's registers against it.
+export PRE_CTS_TCL      = $(TOP_SCRIPTS)/cts_prepare.tcl
+export HOLD_SLACK_MARGIN = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(TOP_SCRIPTS)/post_cts_repair.tcl
+export PARTITION_SDC   := $(SDC_FILE)
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

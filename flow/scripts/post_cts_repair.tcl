@@ -1,11 +1,11 @@
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC finds once the tree is built.
 set ::clock_tree_built 1
-
-# SETUP, FUNCTIONAL MODE
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(PARTITION_SDC)
 estimate_parasitics -placement
+
+# SETUP, FUNCTIONAL MODE
 repair_timing_helper -setup
 
 # HOLD, SCAN AND TEST CONTROLS FREE

@@ -34,7 +34,9 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 regexp {^([0-9])_} [file tail $odb] -> stage
-if {$stage >= 3} {
+if {[env_var_exists_and_non_empty ABSTRACT_SPEF]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} elseif {$stage >= 3} {
   estimate_parasitics -placement
 }
 if {$stage >= 4} {

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Rebuilds every level to GDS, runs sign-off and the project's own checks, and prints one verdict a level.
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+LOG=build/signoff_logs
+mkdir -p "$LOG"
+
+# Each step leaves NAME.status with its verdict, so that steps may run in the background.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name started $(date +%H:%M)"
+  if "$@" >"$LOG/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" >"$LOG/$name.status"
+  else
+    echo "FAIL $((SECONDS - start))" >"$LOG/$name.status"
+  fi
+  echo "--- $name: $(cat "$LOG/$name.status") s"
+}
+
+verdict() {
+  local line
+  line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOG/signoff_$1.log" 2>/dev/null | tail -n 1)
+  echo "${line:-SIGNOFF FAIL (no verdict in $LOG/signoff_$1.log)}"
+}
+
+rm -f "$LOG"/*.status
+
+# PARTITION LAYOUTS
+step flow_lpm_group make flow-lpm_group-finish NUM_CORES=7 &
+step flow_lpm_root make flow-lpm_root-finish NUM_CORES=7 &
+wait
+
+# PARTITION SIGN-OFF, BESIDE THE TOP'S LAYOUT
+# The top is built on the partitions' views, one session for each corner.
+step signoff_lpm_group signoff run signoff/lpm_group.toml -j 4 &
+step signoff_lpm_root signoff run signoff/lpm_root.toml -j 4 &
+step abstracts make abstracts
+step flow_dalmatian_lpm make flow-dalmatian_lpm-finish TOP_THREADS=6
+wait
+
+# TOP SIGN-OFF
+step signoff_dalmatian_lpm signoff run signoff/dalmatian_lpm.toml -j 12
+
+# OWN CHECKS
+for level in lpm_group lpm_root dalmatian_lpm; do
+  step "scan_shift_$level" make "scan-shift-$level"
+  step "targets_$level" make "targets-$level"
+  step "clock_$level" make "clock-report-$level"
+done
+step flat_sta make flat-sta
+step xprop make xprop
+
+# VERDICTS
+failed=0
+for level in lpm_group lpm_root dalmatian_lpm; do
+  own=""
+  for check in scan_shift targets clock; do
+    status=$(cut -d' ' -f1 "$LOG/${check}_$level.status" 2>/dev/null || echo FAIL)
+    own="$own $check ${status^^}"
+  done
+  line=$(verdict "$level")
+  echo "$level: $line;$own"
+  [[ $line == "SIGNOFF PASS" && $own != *FAIL* ]] || failed=1
+done
+for check in flat_sta xprop; do
+  status=$(cut -d' ' -f1 "$LOG/$check.status" 2>/dev/null || echo FAIL)
+  echo "$check: ${status^^}"
+  [[ $status == pass ]] || failed=1
+done
+exit $failed
