@@ -70,7 +70,7 @@ export PRE_CTS_TCL      = $(TOP_SCRIPTS)/cts_prepare.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(TOP_SCRIPTS)/post_cts_repair.tcl
-export PARTITION_SDC   := $(SDC_FILE)
+export REPAIR_SDC   := $(SDC_FILE)
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -3,7 +3,7 @@
 # low here, as in sign-off's functional mode, so that repair leaves their
 # fan-out trees alone. The flow's own SDC keeps them free for hold repair.
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(PARTITION_SDC)
+read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
 

@@ -2,7 +2,7 @@
 # the SDC finds once the tree is built.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-read_sdc $::env(PARTITION_SDC)
+read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
 
 # SETUP, FUNCTIONAL MODE
@@ -12,9 +12,14 @@ repair_timing_helper -setup
 # With the controls free, the shift paths from QN to SI get hold repair too.
 unset ::env(SIGNOFF_MODE)
 unset_case_analysis [get_ports {scan_en test_mode}]
-read_sdc $::env(PARTITION_SDC)
+read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
-repair_timing_helper -hold
+# Hold repair may need more buffers than the tool's default share of the
+# cells, since the SRAMs' clock pins come up to 60 ps after their registers.
+# If it still stops, the flow goes on and sign-off reports what is left.
+if { [catch { repair_timing_helper -hold -max_buffer_percent 40 } message] } {
+  utl::warn FLW 120 "Hold repair stopped: $message"
+}
 
 detailed_placement
 estimate_parasitics -placement
