@@ -51,11 +51,17 @@ export PLACE_DENSITY = 0.60
 
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts_repair.tcl
 export REPAIR_SDC = $(SDC_FILE)
 
 # ROUTING
+# This pass routes through its global overflow and bounds the detailed
+# router, so that every level reaches a database and a stream; the overflow
+# and the router's violations are the closure work.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 12
