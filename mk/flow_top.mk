@@ -56,3 +56,12 @@ $(foreach partition,$(ABSTRACT_PARTITIONS),$(eval $(ABSTRACT_DIR)/$(partition).l
 .PHONY: abstracts
 abstracts: $(foreach partition,$(ABSTRACT_PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef \
   $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/$(partition)_$(corner).lib))
+
+# BUMP FEED POINTS
+# The top's IR-drop sources, written from its grid into a committed file.
+BUMP_PITCH ?= 50
+.PHONY: bumps
+bumps:
+	BUMP_ODB=$(TOP_WORK)/results/asap7/dalmatian_lpm/base/6_final.odb BUMP_PITCH=$(BUMP_PITCH) \
+	  BUMP_TOML=$(CURDIR)/signoff/dalmatian_lpm.bumps.toml \
+	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/bump_sources.tcl

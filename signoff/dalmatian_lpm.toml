@@ -1,4 +1,4 @@
-include = "signoff/dalmatian_lpm.limits.toml"
+include = ["signoff/dalmatian_lpm.limits.toml", "signoff/dalmatian_lpm.bumps.toml"]
 design = "designs/dalmatian_lpm.json"
 
 # LAYOUT
