@@ -661,3 +661,113 @@ Minimum reset lengths:
   acknowledge reaches ``hclk`` within three more ``hclk`` cycles, about
   13 ns in all. ``STATUS.BUSY`` then reads 0 from the first cycle after
   the reset.
+
+Floorplan
+---------
+
+The die is one row of partitions over a horizontal strip along the south
+edge. Data flows west to east: requests enter at the west end of the strip,
+climb into the root, come down to the fan-out stations, climb into the
+groups, and return through the merge stations to the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Contents
+   * - ``dalmatian_lpm``
+     - 689.472 x 318.330 (219,480 um2)
+     - partitions in a row west to east (``u_root``, ``u_group0`` to
+       ``u_group3``, each R0), 10 um channels, 23.76 um strip
+   * - ``lpm_root``
+     - 110.160 x 290.000
+     - ten 256x128 macros in four columns (3, 2, 2, 3), two logic columns
+   * - ``lpm_group``
+     - 129.438 x 290.000
+     - ten 64x256 macros in two columns of five, one logic column between
+
+Each partition's core is sized from its synthesized area to its starting
+utilization (52% in the group, 54% in the root), with cells and macros over
+the core as OpenROAD counts them, and the height is fixed at 290 um so that
+all partitions share one row. The top's outline follows from the partitions'
+widths, the channels and the strip, which gives an aspect of 2.17.
+
+Macros in a column are mirrored so that every pin faces a logic column.
+Partition signal pins are on the south edge, on M5, in the order of the
+strip's stations: request or forward inputs at the west, update bus and test
+ports in the middle, results and read-back at the east. Each group copy sits
+at the same height, so its pins meet the same strip wiring in all four
+places. Top ports: requests and ``req_skip_next`` on the west edge, results
+on the east edge, AHB-Lite, clocks, resets and test ports on the south edge.
+
+Layers and power:
+
+* Partitions route on M2 to M6 and have their supply pins on M6. M1 and M2
+  carry the rails; M5 straps run every 5.4 um in the group and every 2.7 um
+  in the root, whose logic columns are denser.
+* The top routes up to M7. M7 is blocked in stripes of 64 tracks in every
+  192, so one third of its tracks over the die stay free for the chip, and
+  the top's M7 straps sit in the other two thirds.
+* M8 (1.6 um straps every 21.6 um) and M9 (1.6 um every 24.576 um) carry the
+  top's mesh. We assume flip-chip bumps on a 50 um grid for each rail, each
+  on its nearest M9 strap; the feed points are in the top's sign-off
+  configuration.
+* Static IR drop is shared out as 2.0% for the top's mesh and 1.0% inside
+  each partition.
+
+Clocks and scan
+---------------
+
+``clk`` and ``hclk`` enter at the middle of the south edge. Each partition
+builds its own tree, with the wires estimated on M5, and its views carry the
+tree's latency at each corner. The top's tree feeds the partitions' clock
+pins and the strip's registers and balances them by those latencies.
+
+The SRAM clock pins were planned to lead the registers that drive them by
+20 to 35 ps at the fast corner, so that their 50 ps input hold needs no
+delay chains. The tree builder puts them on a tree of its own, balanced to
+the registers, and in the first routed pass they come 0 to 60 ps after
+their registers at the fast corner. Hold repair covers the difference with
+buffers, and the clock report gives the lead of each macro.
+
+Full scan covers every register but the synchronizers. Flops are swapped
+for ASAP7 scan flops (SDFH, output QN only, so every stage inverts) after
+the floorplan and stitched by location after global placement, with each
+chain in one clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Ports
+   * - 0, 1
+     - ``u_root``
+     - ``clk``
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - 2 to 9
+     - ``u_group0`` to ``u_group3``, two each
+     - ``clk``
+     - ``scan_in[9:2]``, ``scan_out[9:2]``
+   * - 10
+     - top
+     - ``clk``
+     - ``scan_in[10]``, ``scan_out[10]``
+   * - 11
+     - top
+     - ``hclk``
+     - ``scan_in[11]``, ``scan_out[11]``
+
+The 14 synchronizer flops stay plain flops, so no chain starts or ends on a
+synchronizer's first stage. Clock gates are ICG cells with their test
+enable driven by ``scan_en`` or ``test_mode``.
+
+RTL freeze
+----------
+
+The RTL is frozen at the first full layout pass of every level, with three
+entries a bucket and the die above (689.472 x 318.330 um, 219,480 um2). A
+later RTL change needs a reason from a report, a review or a failing test,
+given in its commit.
