@@ -50,10 +50,12 @@ report-%:
 	  REPORT_ODB=$(call results,$*)/3_place.odb REPORT_SLACK_PS=50
 	test -s $(call logs,$*)/report_placement.log
 
+IMAGE_STAGE ?= 3_place
 images-%:
 	mkdir -p $(REPO)/build/images
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root IMAGE_ODB=$(call results,$*)/3_place.odb \
-	  IMAGE_DIR=$(REPO)/build/images IMAGE_NAME=$* \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root IMAGE_ODB=$(call results,$*)/$(IMAGE_STAGE).odb \
+	  IMAGE_MARKERS=$(FLOW_BUILD)/$*/reports/asap7/$*/base/congestion.rpt \
+	  IMAGE_DIR=$(REPO)/build/images IMAGE_NAME=$*_$(IMAGE_STAGE) \
 	  openroad -no_init -no_splash -threads 1 -gui -exit $(REPO)/scripts/layout_image.tcl
 
 # The self-test moves one macro by 5 um and one pin to the north edge in a

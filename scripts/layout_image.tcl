@@ -29,3 +29,11 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 save_image -resolution 0.02 -area [list 0 0 $width 25] \
   $::env(IMAGE_DIR)/$::env(IMAGE_NAME)_pins.png
+
+# GLOBAL ROUTE OVERFLOW
+# The router's congestion report loads as markers over the placement.
+if { [info exists ::env(IMAGE_MARKERS)] && [file exists $::env(IMAGE_MARKERS)] && [file size $::env(IMAGE_MARKERS)] > 0 } {
+  gui::set_display_controls "Nets/*" visible false
+  gui::load_drc $::env(IMAGE_MARKERS)
+  save_image -area [list 0 0 $width $height] -width 1400 $::env(IMAGE_DIR)/$::env(IMAGE_NAME)_congestion.png
+}

@@ -7,19 +7,7 @@ export TMPDIR=/tmp
 LOG=build/signoff_logs
 mkdir -p "$LOG"
 
-# Each step leaves NAME.status with its verdict, so that steps may run in the background.
-step() {
-  local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name started $(date +%H:%M)"
-  if "$@" >"$LOG/$name.log" 2>&1; then
-    echo "pass $((SECONDS - start))" >"$LOG/$name.status"
-  else
-    echo "FAIL $((SECONDS - start))" >"$LOG/$name.status"
-  fi
-  echo "--- $name: $(cat "$LOG/$name.status") s"
-}
+source scripts/steps.sh
 
 verdict() {
   local line
@@ -36,14 +24,14 @@ wait
 
 # PARTITION SIGN-OFF, BESIDE THE TOP'S LAYOUT
 # The top is built on the partitions' views, one session for each corner.
-step signoff_lpm_group signoff run signoff/lpm_group.toml -j 4 &
-step signoff_lpm_root signoff run signoff/lpm_root.toml -j 4 &
+step signoff_lpm_group signoff run signoff/lpm_group.toml -j 4 --record &
+step signoff_lpm_root signoff run signoff/lpm_root.toml -j 4 --record &
 step abstracts make abstracts
 step flow_dalmatian_lpm make flow-dalmatian_lpm-finish TOP_THREADS=6
 wait
 
 # TOP SIGN-OFF
-step signoff_dalmatian_lpm signoff run signoff/dalmatian_lpm.toml -j 12
+step signoff_dalmatian_lpm signoff run signoff/dalmatian_lpm.toml -j 12 --record
 
 # OWN CHECKS
 for level in lpm_group lpm_root dalmatian_lpm; do

@@ -1,42 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc is_buffer { inst } {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-
-proc pin_of { inst input } {
-  foreach iterm [$inst getITerms] {
-    if { ($input && [$iterm isInputSignal]) || (!$input && [$iterm isOutputSignal]) } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Rows of flops in bands of 5 um, alternating direction, south to north.
-proc serpentine { flops band } {
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-  }
-  set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lindex $item 2]
-  }
-  return $order
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 # SCAN FLOPS AND PORTS
 set flops {}
@@ -77,28 +41,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     [[lindex $order $i] findITerm SI] connect [$qn getNet]
   }
 
-  # Tail: the RTL ties the scan output low. The pin at the end of its buffers
-  # moves from the tie cell to the last flop's QN, and the tie cell goes.
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set load $scan_out
-  set driver [driver_of [$scan_out getNet]]
-  while { $driver ne "NULL" && [is_buffer [$driver getInst]] } {
-    set load [pin_of [$driver getInst] 1]
-    set driver [driver_of [$load getNet]]
-  }
-  if { $driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] } {
-    error "Scan stitch: [$scan_out getName] does not end on a tie cell"
-  }
-  set tie_net [$load getNet]
-  set qn [[lindex $order end] findITerm QN]
-  if { [$qn getNet] eq "NULL" } {
-    $qn connect [odb::dbNet_create $block "scan_chain${chain}_tail"]
-  }
-  $load connect [$qn getNet]
-  if { [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $tie_net
-  }
+  # Tail
+  set scan_out [stitch_tail $chain [lindex $order end]]
 
   puts "Scan stitch: chain $chain, [llength $order] flops from [$head_net getName] to [$scan_out getName]"
 }

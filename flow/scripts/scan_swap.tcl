@@ -1,5 +1,5 @@
-set db [ord::get_db]
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_procs.tcl]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SWAP FLOPS FOR SCAN FLOPS
@@ -21,21 +21,7 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  set name [$inst getName]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isSpecial] || [$iterm getNet] eq "NULL" } {
-      continue
-    }
-    lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-  }
-  odb::dbInst_destroy $inst
-
-  set scan_flop [odb::dbInst_create $block [$db findMaster $twin_name] $name]
-  foreach { pin net } $connections {
-    [$scan_flop findITerm $pin] connect $net
-  }
-  [$scan_flop findITerm SE] connect $scan_enable
+  swap_for_scan $inst $twin_name $scan_enable
   incr swapped
 }
 
