@@ -677,7 +677,7 @@ groups, and return through the merge stations to the east end.
      - Die (um)
      - Contents
    * - ``dalmatian_lpm``
-     - 689.472 x 318.330 (219,480 um2)
+     - 677.376 x 318.330 (215,629 um2)
      - partitions in a row west to east (``u_root``, ``u_group0`` to
        ``u_group3``, each R0), 10 um channels, 23.76 um strip
    * - ``lpm_root``
@@ -691,7 +691,7 @@ Each partition's core is sized from its synthesized area to its starting
 utilization (52% in the group, 54% in the root), with cells and macros over
 the core as OpenROAD counts them, and the height is fixed at 290 um so that
 all partitions share one row. The top's outline follows from the partitions'
-widths, the channels and the strip, which gives an aspect of 2.17.
+widths, the channels and the strip, which gives an aspect of 2.13.
 
 Macros in a column are mirrored so that every pin faces a logic column.
 Partition signal pins are on the south edge, on M5, in the order of the
@@ -768,6 +768,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at the first full layout pass of every level, with three
-entries a bucket and the die above (689.472 x 318.330 um, 219,480 um2). A
+entries a bucket and the die above (677.376 x 318.330 um, 215,629 um2). A
 later RTL change needs a reason from a report, a review or a failing test,
 given in its commit.
