@@ -58,10 +58,10 @@ export REPAIR_SDC = $(SDC_FILE)
 
 # ROUTING
 # This pass routes through its global overflow and bounds the detailed
-# router, so that every level reaches a database and a stream; the overflow
-# and the router's violations are the closure work.
+# router to two rounds, so that every level reaches a database and a stream;
+# the router's violations are the closure work.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 2

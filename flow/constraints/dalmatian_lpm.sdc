@@ -38,6 +38,14 @@ if {$signoff_mode eq "func"} {
   # static in every signed-off mode and their setup is signed off at the 10 ns shift
   # period, so the flow does not repair their setup at the functional period.
   set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+  # The top's chains run the length of the strip. Their scan inputs are only
+  # used in shift, at 10 ns, so the flow does not hold them to the functional
+  # period; otherwise hold repair on a long link stops at its setup slack.
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs] > 0} {
+    set_false_path -setup -to $scan_inputs
+  }
 }
 
 # PORT DRIVE AND LOAD
