@@ -96,8 +96,11 @@ ceilings.
      - minor
      - Figures corrected. The macros' clock pins lead the registers that
        drive them by 20 to 35 ps at FF.
-     - First clock-tree run: hold at FF on macro inputs and the count of
-       hold buffers.
+     - Run C1: not met. Every lead built after the tree cost the address
+       path 45 to 180 ps of setup, so the flow keeps the tree builder's
+       SRAM tree (0 to 59 ps behind the registers at FF) and hold repair
+       added 3,198 buffers in the root and 4,685 in the group. The clock
+       report gives each macro's lead on the final layout.
    * - C1
      - The other domain's reset, seen through a synchronizer that asserts at
        once, changes inside the setup window of the engine's flops. Some

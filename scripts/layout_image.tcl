@@ -34,6 +34,7 @@ save_image -resolution 0.02 -area [list 0 0 $width 25] \
 # The router's congestion report loads as markers over the placement.
 if { [info exists ::env(IMAGE_MARKERS)] && [file exists $::env(IMAGE_MARKERS)] && [file size $::env(IMAGE_MARKERS)] > 0 } {
   gui::set_display_controls "Nets/*" visible false
-  gui::load_drc $::env(IMAGE_MARKERS)
+  set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route overflow" $::env(IMAGE_MARKERS)]
+  gui::select_marker_category $category
   save_image -area [list 0 0 $width $height] -width 1400 $::env(IMAGE_DIR)/$::env(IMAGE_NAME)_congestion.png
 }

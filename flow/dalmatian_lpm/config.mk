@@ -40,7 +40,10 @@ export SYNTH_ARGS       = -noabc
 # FLOORPLAN
 # The die is the row of partitions with its channels, over the strip.
 export CHANNEL_WIDTH    = 10.0
-export STRIP_HEIGHT     = 23.76
+# A trial with a 23.76 um strip overflowed east-west in global routing, under
+# u_group1 where the update bus and the AHB-Lite side meet (8,312 after 25
+# rounds); 34.56 um gives the strip 45% more tracks.
+export STRIP_HEIGHT     = 34.56
 export EDGE_MARGIN      = 4.32
 export BOTTOM_MARGIN    = 2.16
 export TOP_MARGIN       = 2.16
