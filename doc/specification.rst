@@ -677,9 +677,9 @@ groups, and return through the merge stations to the east end.
      - Die (um)
      - Contents
    * - ``dalmatian_lpm``
-     - 677.376 x 318.330 (215,629 um2)
+     - 677.376 x 329.130 (222,945 um2)
      - partitions in a row west to east (``u_root``, ``u_group0`` to
-       ``u_group3``, each R0), 10 um channels, 23.76 um strip
+       ``u_group3``, each R0), 10 um channels, 34.56 um strip
    * - ``lpm_root``
      - 110.160 x 290.000
      - ten 256x128 macros in four columns (3, 2, 2, 3), two logic columns
@@ -691,7 +691,9 @@ Each partition's core is sized from its synthesized area to its starting
 utilization (52% in the group, 54% in the root), with cells and macros over
 the core as OpenROAD counts them, and the height is fixed at 290 um so that
 all partitions share one row. The top's outline follows from the partitions'
-widths, the channels and the strip, which gives an aspect of 2.13.
+widths, the channels and the strip, which gives an aspect of 2.06. The
+strip is 34.56 um tall, because global routing of a trial with 23.76 um
+overflowed east-west in its middle (run T3).
 
 Macros in a column are mirrored so that every pin faces a logic column.
 Partition signal pins are on the south edge, on M5, in the order of the
@@ -768,6 +770,6 @@ RTL freeze
 ----------
 
 The RTL is frozen at the first full layout pass of every level, with three
-entries a bucket and the die above (677.376 x 318.330 um, 215,629 um2). A
+entries a bucket and the die above (677.376 x 329.130 um, 222,945 um2). A
 later RTL change needs a reason from a report, a review or a failing test,
 given in its commit.

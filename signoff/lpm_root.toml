@@ -56,6 +56,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["upd_word[1]"]
+reason = "the update bus is common to every partition; a root node has two halves, so the root reads only bit 0 of the word select"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

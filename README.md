@@ -10,47 +10,50 @@ partition (`lpm_group`, 10 SRAMs of 64x256 each). Every bank is read
 through a coded array of four data banks and six XOR sum banks, so any
 four reads finish in every cycle.
 
-![Placed top level](runs/img/dalmatian_lpm_place.png)
+![Routed root partition, with the router's open violations marked](runs/img/lpm_root_final.png)
 
-**Status: not signed off.** Every level is synthesized at full size and
-placed on its floorplan. Clock trees, routing and the whole sign-off run
-are the next work, so no figure below is a sign-off figure. The root and
-the top (P1, T1) were placed with four entries a bucket and the group again
-with three (P2), the value of this release (specification, Bucket size).
+**Status: not signed off.** The RTL is frozen (specification, RTL freeze).
+Every level has been through its first full layout pass to a routed
+database and a stream (runs R1 and T3), and the sign-off command has judged
+each level whole. The detailed router was stopped after three rounds with
+thousands of open violations in the partitions' logic columns, so routing,
+LVS and the slack that rests on that wiring are the closure work; every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | after placement, ideal clocks: group +0.3 ps, root +0.4 ps, top +36.8 ps | P2, P1, T2 |
-| Fabric clock | 2.0 ns | met after placement (worst slack of both clocks +36.8 ps) | T2 |
-| Hold | 8 ps uncertainty | not run (no clock tree) | |
+| Core clock, setup at SS | 833 ps | root -67.7 ps (74 endpoints), group and top: see `signoff/pending` | R1, T3 |
+| Hold at FF | 8 ps uncertainty | root -8.7 ps (one scan input) | R1 |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
-| SLVT share | at most 35% | group 6.7%, root 0.1%, top 0% | P2, P1, T1 |
-| Starting utilization | group 52%, root 54% | 52.7%, 54.5% | P1 |
-| Channels | at most 12 um | 10.0 to 10.2 um | T1 |
-| Outline | about twice as wide as tall | 689.5 x 318.3 um, aspect 2.17 | T1 |
-| M7 kept for the chip | a third of the tracks | 3,591 of 10,773 tracks | T1 |
-| Static IR drop | 1.0% per partition | group 0.49%, root 1.20% (flow estimate at SS, default activity) | P1 |
-| Cells | about 125,000 | about 145,000 (group 28,402, root 21,477, top 9,838) | P2, P1, T1 |
+| SLVT share | at most 35% | group 6.8%, root 3.8% | R1, `make targets-LEVEL` |
+| Starting utilization | group 52%, root 54% | 51.9%, 53.8% | R1, `make targets-LEVEL` |
+| Channels | at most 12 um | 10.0 um | T3 |
+| Outline | about twice as wide as tall | 677.376 x 329.130 um, aspect 2.06 | T3 |
+| Static IR drop | 1.0% per partition, 2.0% top | root VDD within, VSS 4.98% | R1 |
+| SRAM clock lead | 20 to 35 ps at FF (plan) | root -28.9 to +3.9 ps | C1, R1, `make clock-report-LEVEL` |
+| Scan chains | every register but the synchronizers | root 2 chains, group 2 chains, shift simulation passes | R1, `make scan-shift-LEVEL` |
+| Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
+| Cells | about 125,000 | about 170,000 at the end of layout (group 33,722, root 25,231) | R1, T3 |
 
-Placement figures are from runs P1, P2, T1 and T2, recorded in `runs/` with
-their reports. Bench figures are from the sign-off bench check at three entries.
+Figures name the run in `runs/` that gave them. Figures on paths through
+the SRAMs rest on typical-only views with a 10% derate and are estimates.
 
 ## Open items
 
-- Clock trees, routing, extraction, GDS and the whole sign-off run of every
-  level, with flat timing across the levels.
-- The root's IR drop estimate is over its 1.0% share.
-- The die is 689 um wide against the plan's 628 um, because both
-  partitions came out wider than their first-cut sizes.
-- The top's own two scan chains are not stitched, and its grid has no
-  bump sources yet.
-- The ECO has not started.
+- Detailed routing of both partitions: 10,999 (group) and 4,299 (root)
+  router violations after three rounds, mostly M2 and M3 in the logic
+  columns (R1). The floorplan needs more vertical tracks there.
+- Setup after routing, the SRAM address path first; the SRAM clock lead of
+  the plan is not built (C1).
+- The root's VSS drop of 4.98%.
+- The cell count is well over the estimate, mostly from hold buffers and
+  the SRAM test bypass.
 - The top-level mutant check catches 24 of 30 mutants against 26 needed;
-  the six survivors cannot be seen at the ports (`runs/v1_mutants.rst`,
-  `signoff/pending`).
+  the six survivors cannot be seen at the ports (`runs/v1_mutants.rst`).
+- The ECO has not started.
 
 ## Layout of the repository
 
@@ -84,3 +87,10 @@ rumur (Debian package `rumur`).
 | `make model` | both Murphi models (outside CI) |
 | `make flow-LEVEL-STAGE` | one level's flow up to a stage, for example `flow-lpm_group-place` |
 | `make check-floorplan-lpm_group` | floorplan and scan targets on the placed database |
+| `make signoff` | every level rebuilt to GDS, the sign-off command on each and the own checks; one verdict a level (hours, outside CI) |
+| `make abstracts` | the partitions' LEF and Liberty views, one session a corner |
+| `make scan-shift-LEVEL`, `make scan-shift-selftest` | scan shift simulation through every chain of a level's final netlist, and its failure on a shortened and a broken chain |
+| `make targets-LEVEL`, `make targets-selftest` | SLVT share, starting utilization, channels, outline, pin edges and free M7 tracks |
+| `make clock-report-LEVEL` | insertion delay, skew, clock pin slew and SRAM clock lead at each corner and mode |
+| `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels with every level's netlist and parasitics |
+| `make bumps` | the top's bump feed points for static IR drop |
