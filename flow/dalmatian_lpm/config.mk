@@ -62,6 +62,10 @@ export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_swap.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export PLACE_DENSITY    = 0.50
+# With the 34.56 um strip, routability-driven placement inflated the strip's
+# cells round after round and did not converge (52 rounds, overflow 0.47 to
+# 0.65); the strip's routing is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT  = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export TOP_SCAN_CHAINS  = 10:clk 11:hclk
