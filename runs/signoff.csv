@@ -1,4 +1,20 @@
 name,figure,value
+lpm_group,bench_cycles,34892
+lpm_group,bench_latency_cycles,14
+lpm_group,bench_latency_spread_cycles,0
+lpm_group,bench_lookups_per_128_cycles,508
+lpm_group,cell_area_um2,4137.34
+lpm_group,core_area_um2,36633.2
+lpm_group,die_area_um2,37537
+lpm_group,excepted_endpoints,0
+lpm_group,exceptions,2
+lpm_group,hold_slack_ns,-0.002521
+lpm_group,period_ns,0.833
+lpm_group,power_mw,81.3258
+lpm_group,setup_slack_ns,-0.137005
+lpm_group,synth_cells,29881
+lpm_group,timed_endpoints,16010
+lpm_group,wire_length_um,684992
 lpm_root,bench_cycles,34892
 lpm_root,bench_latency_cycles,14
 lpm_root,bench_latency_spread_cycles,0
