@@ -87,6 +87,21 @@ The sign-off runs and their items are in the table of runs and in
 * ``scan_out[0]`` leaves the root straight from its last flop, with no
   buffer, because the stitcher moves the port from a tie cell that had none.
 
+* Group: 19 checks pass, bench, coverage, mutants and equivalence among
+  them. Setup at SS is -137 ps on 414 endpoints (read-back and SRAM address
+  paths), hold -2.5 ps on one scan input, static drop VSS 1.75% and VDD
+  1.15% at the clock tree's first buffers, 463 LVS shorts.
+* Group gate simulation of the final netlist fails the bench's scan run:
+  the run pulses ``scan_en`` in mid-traffic and checks later results
+  without the core reset that the specification requires after test. On
+  the RTL and the synthesized netlist the flops do not shift, so the run
+  passes there; on the final netlist the chains shift and a result comes
+  out after one cycle instead of 14. The bench needs the reset, not the
+  design.
+* SRAM clock lead at FF on the final layouts (``make clock-report-LEVEL``):
+  root -28.9 to +3.9 ps, group -31.6 to +16.0 ps. Insertion delay at FF,
+  mean (skew): root 251.8 ps (72.6 ps), group 272.1 ps (74.0 ps).
+
 Next: a floorplan that gives the logic columns more vertical tracks or moves
 part of the traffic onto M4 and M6, then the router run to the end; the
 address path with room for a clock lead; a buffer at every scan output.

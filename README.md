@@ -24,17 +24,17 @@ miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root -67.7 ps (74 endpoints), group and top: see `signoff/pending` | R1, T3 |
-| Hold at FF | 8 ps uncertainty | root -8.7 ps (one scan input) | R1 |
+| Core clock, setup at SS | 833 ps | root -67.7 ps (74 endpoints), group -137 ps (414 endpoints) | R1 |
+| Hold at FF | 8 ps uncertainty | root -8.7 ps, group -2.5 ps (one scan input each) | R1 |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
 | SLVT share | at most 35% | group 6.8%, root 3.8% | R1, `make targets-LEVEL` |
 | Starting utilization | group 52%, root 54% | 51.9%, 53.8% | R1, `make targets-LEVEL` |
 | Channels | at most 12 um | 10.0 um | T3 |
 | Outline | about twice as wide as tall | 677.376 x 329.130 um, aspect 2.06 | T3 |
-| Static IR drop | 1.0% per partition, 2.0% top | root VDD within, VSS 4.98% | R1 |
-| SRAM clock lead | 20 to 35 ps at FF (plan) | root -28.9 to +3.9 ps | C1, R1, `make clock-report-LEVEL` |
-| Scan chains | every register but the synchronizers | root 2 chains, group 2 chains, shift simulation passes | R1, `make scan-shift-LEVEL` |
+| Static IR drop | 1.0% per partition, 2.0% top | root VSS 4.98% (VDD within), group VSS 1.75%, VDD 1.15% | R1 |
+| SRAM clock lead | 20 to 35 ps at FF (plan) | root -28.9 to +3.9 ps, group -31.6 to +16.0 ps | C1, R1, `make clock-report-LEVEL` |
+| Scan chains | every register but the synchronizers | root 1,124 + 1,123 flops, group 1,293 + 1,293, top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions' final netlists | R1, T3, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Cells | about 125,000 | about 170,000 at the end of layout (group 33,722, root 25,231) | R1, T3 |
 
