@@ -56,12 +56,11 @@ from = ["u_update_engine.read_data"]
 modes = ["func"]
 reason = "read data, stable while the acknowledge is high; the RDATA clock gate is enabled by the synchronized acknowledge"
 
-# CLOCK CROSSINGS IN SHIFT
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_slave.cmd_index", "u_ahb_slave.cmd_word", "u_ahb_slave.cmd_node", "u_ahb_slave.cmd_write", "u_ahb_slave.g_data*", "u_update_engine.read_data"]
-modes = ["shift"]
-reason = "in shift the scan enable opens every clock gate, so the held command and read data lose their qualifier; what they carry then is test data only, and a core reset follows scan test"
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "bursts are taken beat by beat, so only HTRANS[1] (an active transfer) is read; SEQ and NONSEQ are served alike"
 
 # SCAN
 [[inserted]]

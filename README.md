@@ -10,7 +10,7 @@ partition (`lpm_group`, 10 SRAMs of 64x256 each). Every bank is read
 through a coded array of four data banks and six XOR sum banks, so any
 four reads finish in every cycle.
 
-![Routed root partition, with the router's open violations marked](runs/img/lpm_root_final.png)
+![Routed top level: the root and four groups over the strip, with the router's open violations marked](runs/img/dalmatian_lpm_final.png)
 
 **Status: not signed off.** The RTL is frozen (specification, RTL freeze).
 Every level has been through its first full layout pass to a routed
@@ -24,28 +24,29 @@ miss stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root -67.7 ps (74 endpoints), group -137 ps (414 endpoints) | R1 |
-| Hold at FF | 8 ps uncertainty | root -8.7 ps, group -2.5 ps (one scan input each) | R1 |
+| Core clock, setup at SS | 833 ps | root -67.7 ps (74 endpoints), group -137 ps (414 endpoints), top on the partitions' views -51.5 ps (50 endpoints) | R1, T3 |
+| Hold at FF | 8 ps uncertainty | root -8.7 ps, group -2.5 ps (one scan input each), top -47.6 ps (21 scan inputs) | R1, T3 |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
-| SLVT share | at most 35% | group 6.8%, root 3.8% | R1, `make targets-LEVEL` |
+| SLVT share | at most 35% | group 6.8%, root 3.8%, top 0% | R1, T3, `make targets-LEVEL` |
 | Starting utilization | group 52%, root 54% | 51.9%, 53.8% | R1, `make targets-LEVEL` |
-| Channels | at most 12 um | 10.0 um | T3 |
-| Outline | about twice as wide as tall | 677.376 x 329.130 um, aspect 2.06 | T3 |
+| Channels | at most 12 um | 10.1 to 10.4 um | T3, `make targets-dalmatian_lpm` |
+| Outline | about twice as wide as tall | 677.376 x 329.130 um, aspect 2.06, ports on their edges | T3, `make targets-dalmatian_lpm` |
+| M7 kept for the chip | a third of the tracks | 9,038 of 10,584 tracks free (85.4%), no wire in the 56 reserved stripes | T3, `make targets-dalmatian_lpm` |
 | Static IR drop | 1.0% per partition, 2.0% top | root VSS 4.98% (VDD within), group VSS 1.75%, VDD 1.15% | R1 |
 | SRAM clock lead | 20 to 35 ps at FF (plan) | root -28.9 to +3.9 ps, group -31.6 to +16.0 ps | C1, R1, `make clock-report-LEVEL` |
-| Scan chains | every register but the synchronizers | root 1,124 + 1,123 flops, group 1,293 + 1,293, top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions' final netlists | R1, T3, `make scan-shift-LEVEL` |
+| Scan chains | every register but the synchronizers | root 1,124 + 1,123 flops, group 1,293 + 1,293, top 2,882 (clk) + 228 (hclk); shift simulation passes through all 12 chains of the top with the partitions' netlists (15,701 flops) | R1, T3, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
-| Cells | about 125,000 | about 170,000 at the end of layout (group 33,722, root 25,231) | R1, T3 |
+| Cells | about 125,000 | 184,287 standard cells at the end of layout (group 33,722 four times, root 25,231, top 24,168), most of the excess hold and clock buffers | R1, T3 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
 the SRAMs rest on typical-only views with a 10% derate and are estimates.
 
 ## Open items
 
-- Detailed routing of both partitions: 10,999 (group) and 4,299 (root)
-  router violations after three rounds, mostly M2 and M3 in the logic
-  columns (R1). The floorplan needs more vertical tracks there.
+- Detailed routing: 10,999 (group), 4,299 (root) and 3,434 (top) router
+  violations after three rounds; the partitions' are mostly M2 and M3 in
+  the logic columns (R1, T3). Their floorplan needs more vertical tracks.
 - Setup after routing, the SRAM address path first; the SRAM clock lead of
   the plan is not built (C1).
 - The root's VSS drop of 4.98%.
