@@ -729,9 +729,10 @@ pins and the strip's registers and balances them by those latencies.
 The SRAM clock pins were planned to lead the registers that drive them by
 20 to 35 ps at the fast corner, so that their 50 ps input hold needs no
 delay chains. The tree builder puts them on a tree of its own, balanced to
-the registers, and in the first routed pass they come 0 to 60 ps after
-their registers at the fast corner. Hold repair covers the difference with
-buffers, and the clock report gives the lead of each macro.
+the registers, and on the first routed layouts they lead their registers
+by -29 to +4 ps (root) and -32 to +16 ps (group) at the fast corner. Hold
+repair covers the difference with buffers, and the clock report gives the
+lead of each macro.
 
 Full scan covers every register but the synchronizers. Flops are swapped
 for ASAP7 scan flops (SDFH, output QN only, so every stage inverts) after

@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run that reached a stage. Slack is at the slow corner
-(SS, 0.63 V, 100 C) with OCV derates and 25 ps of setup uncertainty, from
-the flow's own timing after placement, with ideal clocks. Figures that
+(SS, 0.63 V, 100 C) with OCV derates and 25 ps of setup uncertainty; rows
+up to T2 are the flow's own timing after placement, with ideal clocks, and
+rows R1 and T3 the sign-off command's, with extracted parasitics. Hold is
+at the fast corner once a clock tree exists. Figures that
 depend on the SRAM views rest on typical-only models with a 10% derate, so
 they are estimates. Area is the standard-cell area of the placed cells,
 without taps and macros.
@@ -71,6 +73,46 @@ without taps and macros.
      - not run
      - not read
      - `Top placed <t1_top_placed.rst>`_
+   * - C1
+     - ``lpm_root``
+     - clock tree trials
+     - -45.6 to -580.1
+     - 
+     - -66.2 to -108.9
+     - 
+     - 
+     - 
+     - `SRAM clock lead <c1_clock_trees.rst>`_
+   * - R1
+     - ``lpm_group``
+     - routed, GDS, sign-off
+     - -137
+     - -11,730
+     - -2.5
+     - 0
+     - 10,999 router
+     - 33,722
+     - `Partitions routed <r1_partitions_routed.rst>`_
+   * - R1
+     - ``lpm_root``
+     - routed, GDS, sign-off
+     - -67.7
+     - -1,527
+     - -8.7
+     - 0
+     - 4,299 router
+     - 25,231
+     - `Partitions routed <r1_partitions_routed.rst>`_
+   * - T3
+     - ``dalmatian_lpm``
+     - routed, GDS, sign-off
+     - -51.5
+     - -973
+     - -47.6
+     - 0
+     - 3,434 router
+     - 24,168
+     - `Top routed <t3_top_routed.rst>`_
    * - V1
      - all levels
      - function checks
