@@ -48,7 +48,10 @@ that inflation and judges its routing at global route.
 .. image:: img/dalmatian_lpm_final.png
    :width: 90%
 
-What the top's whole sign-off run found, in the order we read it:
+The top's whole sign-off run had not ended when this pass stopped: its DRC
+(167 windows started, 159 read) and its mutant check had not reported, so
+the run gave no verdict and wrote no figures. What it had reported, in the
+order we read it:
 
 * Setup at SS -51.5 ps on 50 endpoints, the update bus into the update
   stations; hold at FF -47.6 ps on 21 scan inputs of the update station at
@@ -62,6 +65,9 @@ What the top's whole sign-off run found, in the order we read it:
 * The bench's scan run fails on the final netlist, as in the group, because
   it checks the slot counter after scan shift without the reset that the
   specification requires after test.
+* LVS traced 244 shorts, the router's open shorts in the strip.
+* Passed: lock, size, placement, design, grid, equivalence, parasitics,
+  corners, constrained, sdc, rtl, macros, coverage, power.
 * The whole run failed structure (``ahb_htrans[0]`` unread) and crossings
   (a shift-mode entry that sign-off no longer searches). Both were settled
   in the configuration after the run, and a run of those two checks alone

@@ -14,8 +14,9 @@ four reads finish in every cycle.
 
 **Status: not signed off.** The RTL is frozen (specification, RTL freeze).
 Every level has been through its first full layout pass to a routed
-database and a stream (runs R1 and T3), and the sign-off command has judged
-each level whole. The detailed router was stopped after three rounds with
+database and a stream (runs R1 and T3). The sign-off command judged both
+partitions whole; the top's whole run had not ended (DRC and mutants
+outstanding) when this pass stopped. The detailed router was stopped after three rounds with
 thousands of open violations in the partitions' logic columns, so routing,
 LVS and the slack that rests on that wiring are the closure work; every
 miss stands in `signoff/pending` with its figure.
@@ -54,6 +55,13 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   the SRAM test bypass.
 - The top-level mutant check catches 24 of 30 mutants against 26 needed;
   the six survivors cannot be seen at the ports (`runs/v1_mutants.rst`).
+- The bench's scan run checks results after scan shift without the reset
+  that the specification requires after test, so it fails on the final
+  netlists (group and top).
+- Flat timing: the script runs, but the partitions' parasitics are not yet
+  annotated (140,389 drivers), so it gives no valid figure.
+- `make signoff` has not yet run as one target from a clean checkout; this
+  pass ran its steps one by one.
 - The ECO has not started.
 
 ## Layout of the repository
