@@ -938,7 +938,18 @@ entries a bucket and the die above (677.376 x 329.130 um, 222,945 um2). A
 later RTL change needs a reason from a report, a review or a failing test,
 given in its commit. These changes were made after the freeze:
 
-given in its commit.
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - A copy of ``clear`` and of the command's bank and word for each
+       macro, in both partitions (Command copies, above)
+     - Sign-off of run S1 at SS: the group missed setup by 72.7 ps on 180
+       endpoints, from ``clear``, ``command_word[0]`` and ``command_bank``
+       at the partition's foot into the write data of the far macros
+       (worst ``clear`` into ``g_macro[7]``), and the root by 65.9 ps from
+       ``command_bank[0]`` into the address of ``g_macro[3]``.
 
 ECO: entry disable bit
 ----------------------
@@ -953,16 +964,6 @@ Entry format with the ECO:
 
 .. list-table::
    :header-rows: 1
-
-   * - Change
-     - Reason
-   * - A copy of ``clear`` and of the command's bank and word for each
-       macro, in both partitions (Command copies, above)
-     - Sign-off of run S1 at SS: the group missed setup by 72.7 ps on 180
-       endpoints, from ``clear``, ``command_word[0]`` and ``command_bank``
-       at the partition's foot into the write data of the far macros
-       (worst ``clear`` into ``g_macro[7]``), and the root by 65.9 ps from
-       ``command_bank[0]`` into the address of ``g_macro[3]``.
 
    * - Bits
      - Field

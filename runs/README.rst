@@ -286,6 +286,13 @@ without taps and macros.
    * - V2
      - ``dalmatian_lpm``
      - mutants, test bypass run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top mutants with the test bypass run <v2_mutants.rst>`_
    * - G1
      - ``dalmatian_lpm``
      - floorplan grid, static drop estimate
@@ -295,5 +302,4 @@ without taps and macros.
      - 
      - 
      - 
-     - `Top mutants with the test bypass run <v2_mutants.rst>`_
      - `Top grid over the partitions <g1_top_grid.rst>`_
