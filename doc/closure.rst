@@ -1,0 +1,455 @@
+Dalmatian-LPM closure
+=====================
+
+Dalmatian-LPM is built as three levels: the root stage partition
+``lpm_root``, the bucket group partition ``lpm_group``, placed four times,
+and the top level ``dalmatian_lpm``, built on the views of both. Every level
+has been routed to GDS and judged whole by the sign-off command, and all
+three fail. ``make signoff`` has run twice from a clean checkout. Run S1
+signed off both partitions and stopped in the global route of the top. Run
+S2 routed and signed off the root, and the group was still in detailed
+routing when its record was written. Flat timing across the levels has run
+once, in run T3.
+
+Slack is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
+uncertainty, and hold at the corner named. Figures on paths through the
+SRAMs rest on typical-only macro views with a 10% derate and are estimates.
+
+lpm_root
+--------
+
+The root was first routed and signed off in run R1, with the detailed
+router stopped after three rounds. It was rebuilt in runs R2, S1 and S2.
+
+Setup. R1 missed by 67.7 ps on 74 endpoints, from the schedule registers
+into the macro address pins. In S1 the worst path started at
+``command_bank[0]`` (-65.9 ps on 61 endpoints). That register drove the
+bank select of all ten macros, the hold registers and the read-back through
+buffers with fanouts of 60 and 36 (run P3). Each macro now has copies of
+``clear`` and of the command bank that only it uses (run P3). S2 misses by
+24.5 ps on 12 endpoints, a command copy (``g_copy[2].u_command``) into
+``rdb_data[47]``.
+
+Power grid. R1 read 4.98% on VSS at the junction of the logic columns. The
+rail at y = 114.48 um lay on the edge of a macro halo, and pdngen put no via
+stack on it (run C2). The halo of each macro grid now stops half a row short of the rows'
+halo. R2 read VDD 0.46% and VSS 0.48%, and S2 reads 0.27%.
+
+Routing. R1, R2 and S1 stopped the detailed router after three rounds and
+kept 4,299, 4,100 and 4,016 violations. Run D1 took S1's global route to
+the end and reached no violation after nine rounds, with no DRC marker and
+no short, so the limit was the bound on rounds and not the floorplan. The
+flow now allows 21 rounds. S2 ended with 2 violations and 1 short (VDD to
+``u_array/_00689_`` on M3).
+
+Clock tree. S1 left the SRAM clocks behind their registers (-24.4 to
++3.3 ps at FF against a planned lead of 20 to 35 ps) and the observation
+register at the end of scan chain 0 at 47.0 ps of port skew against
+41.65 ps. The tree builder had put the SRAM clock pins on a macro tree,
+four to a leaf buffer, and padded the register tree with 27 delay buffers
+to match it (run C3). The SRAM pins now leave the clock net before the
+tree, and after it each gets a buffer fed from a free-running net of the
+register tree. Port registers far from the mean move to nearer leaves. In
+S2 port skew (28.4 ps) and register clock slew (54.3 ps at TT) pass, and
+the hold buffers fell from 2,120 to 1,205. The SRAM lead is +12.5 to
++38.4 ps, with 4 of 10 macros outside the band.
+
+Slew. S1 had 243 pins over 320 ps at SS, up to 538 ps, on the ``test_mode``
+select of the read multiplexers in the SRAM wrappers and on the
+``command_bank`` fan-out. The slew was made in the wire on M2 and M3. The
+timing repair and incremental routes that followed the last slew repair at
+global route changed those nets again, and the global-route estimate read
+low for them (run E1). A slew repair now follows
+the timing repair of the global-route stage. S2 has no pin over the limit.
+
+Hold. Hold passed in S1 (+7.2 ps at FF). In S2 it misses at the
+``upd_data`` and ``upd_word`` input ports into the command registers, by
+9.1 ps at SS on 20 endpoints, 2.9 ps at TT and 2.4 ps at FF on 2. Their
+budgets count from the mean register arrival. The record of S2 gives no
+further cause.
+
+Equivalence. S2 fails equivalence on one register
+(``u_array.hold_sum[0][109]``) and one macro input (``g_macro[5]``
+``wd_in[109]``). The scan reorder after the tree walked back from the scan
+output of chain 1 through a slew-repair buffer (``load_slew9998``) that
+also fed logic, and moved its input to the new last flop. From 8473c00 the
+walk passes only buffers that serve the scan output alone. The tree stage
+run again with the fix on S2's placement leaves ``load_slew9998`` on
+``hold_sum[0][109]`` and moves only the scan output's own buffer
+(``wire9997``). The equivalence check has not run on a database with the
+fix. The RTL check also finds 43 of 2,240 registers that differ and 40
+registers on each side without a partner (``node_bit_below`` in the RTL,
+``count_child`` in the netlist). Apart from the macro input above, this was
+not traced.
+
+.. list-table:: ``lpm_root``, latest figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup at SS
+     - -24.5 ps on 12 of 5,923 endpoints
+     - S2
+   * - Hold
+     - -9.1 ps at SS on 20 endpoints, -2.4 ps at FF on 2
+     - S2
+   * - Port skew (41.65 ps)
+     - 28.4 ps
+     - S2
+   * - Register clock slew at TT (60 ps)
+     - 54.3 ps
+     - S2
+   * - SRAM clock lead at FF (plan 20 to 35 ps)
+     - +12.5 to +38.4 ps, 4 of 10 outside
+     - S2
+   * - Signal pins over 320 ps
+     - none
+     - S2
+   * - Router violations, DRC markers (sampled), LVS shorts
+     - 2, 0, 1
+     - S2
+   * - Static drop (1.0%)
+     - 0.27%
+     - S2
+   * - Placed cells, starting utilization, SLVT share
+     - 25,009, 54.2%, 3.7%
+     - S2
+   * - Hold buffers
+     - 1,205
+     - S2
+   * - Scan shift simulation
+     - PASS, 2,275 flops
+     - S2
+   * - Equivalence and RTL check
+     - FAIL
+     - S2
+   * - Verdict
+     - FAIL, 20 checks pass
+     - S2
+
+The root was signed off whole on the S2 database, and that database carries
+the scan reorder fault. No root database of the current flow has been built
+or signed off, and no views were written from S2. Open are the rebuild
+with 8473c00 and its equivalence check, setup (-24.5 ps), hold at the update
+ports, the SRAM lead of 4 macros, the last 2 router violations and the
+short, and the unpartnered registers of the RTL check.
+
+lpm_group
+---------
+
+The group was first routed and signed off in run R1, with the detailed
+router stopped after three rounds, and rebuilt in runs S1 and S2.
+
+Setup. R1 missed by 137 ps on 414 endpoints, on the read-back and SRAM
+address paths. Those passed in S1, which missed by 72.7 ps on 180
+endpoints, every one the clear register into the SRAM write data (worst
+``g_macro[7]``). ``clear``, ``command_word[0]`` and ``command_bank`` sat at
+the south edge beside the update pins, while the macros they fed reach up
+to the north edge. One register drove the write data of all ten macros
+through a tree of five buffers (run P3). The per-macro copies of run P3
+answer this. At placement on S1's outline, which the flow now keeps, the
+worst path from a command register or copy reads +10.3 ps against +1.1 ps
+before. The copies have not been through detailed routing or sign-off. D1,
+on S1's global route without the copies, read -62.0 ps on 135 endpoints
+(``command_word`` and ``clear`` into the SRAM write data). The global-route
+stage of S2 ended at -42.3 ps on the flow's estimate.
+
+Output setup. S1 missed by 57.9 ps on ``rdb_data[51]``, 6 ports. The nets of
+``rdb_data[51]`` and ``[52]`` run 240 um, mostly on M3 (run E1). Run P3 left
+this budget miss unaddressed, and no later run has measured it.
+
+Power grid. R1 read VSS 1.75% and VDD 1.15% at the first buffers of the
+clock tree. A row beside the right SRAM column ended 4.1 um past the last
+regular M5 strap, with a clock leaf buffer there (run C2). Each row end
+more than 1 um from the strap pattern now gets a strap pair 0.3 um inside
+it. S1 reads VDD 0.49% and VSS 0.37%, and hold passes at every corner
+(+2.1 ps at FF).
+
+Routing. R1 and S1 stopped the detailed router after three rounds (8,820
+violations, 264 DRC markers and 502 LVS shorts in S1). D1 took S1's global
+route to fifteen rounds and left 1 violation, an M3 spacing between VSS and
+a signal net at (77.0, 112.9) um, with no marker and no short. S2 was at
+2,886 violations after nine rounds when its record was written, against
+124 after nine rounds in D1.
+
+Clock tree. S1 left the SRAM lead at -71.5 to -10.4 ps at FF, port skew at
+62.6 ps on 9 of 539 port registers (worst ``rdb_data[62]``), and 124 ps of
+clock slew at TT on the two scan observation registers of the wrapper of
+``g_macro[9]``. The causes were those of the root, with 34 delay buffers in
+the register tree (run C3). ``rdb_data[62]`` sat on a leaf whose buffer
+input had 116 ps of slew, and the observation registers on a leaf 100 um
+away. The fix is the one given for the root. On S1's
+placement at the tree stage it gave leads of +23.2 to +34.7 ps and port
+registers within 18.9 ps of the mean at FF and 19.2 ps at SS, with hold
+buffers down from 3,312 to 1,798 (run C3). The tree stage of S2 gave
++24.4 to +32.1 ps and 1,391 hold buffers.
+
+The tree stage of S2 first stopped on ``ODB-0362``, an attempt to destroy
+the dont_touch ECO spare ``eco_spare_034``. The scan reorder removed every
+buffer without loads, and the spares have none. From 28817e2 it removes
+only the buffers of the old links, and the group was run again from its
+tree stage at that commit, which precedes the scan reorder fix 8473c00.
+
+Slew. S1 had 109 pins over 320 ps at SS, worst 509 ps, on the clear
+fan-out, the ``test_mode`` select of the read multiplexers and two long
+read-back port nets, none on read data (run E1). With the slew repair after
+the timing repair of the global-route stage, a copy of S1 went from 23
+pins over 320 ps to 0 at the global-route estimate (run E1). No routed
+figure exists yet.
+
+.. list-table:: ``lpm_group``, latest figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup at SS, sign-off
+     - -72.7 ps on 180 of 7,804 endpoints
+     - S1
+   * - Setup at SS, sign-off, routed to fifteen rounds
+     - -62.0 ps on 135 endpoints
+     - D1
+   * - Setup at SS, global route, flow estimate
+     - -42.3 ps
+     - S2
+   * - Output setup at SS
+     - -57.9 ps on ``rdb_data[51]``, 6 ports
+     - S1
+   * - Hold at FF, sign-off
+     - +2.1 ps
+     - S1
+   * - Hold, global route, flow estimate
+     - +8.9 ps
+     - S2
+   * - Port skew (41.65 ps)
+     - 62.6 ps on 9 of 539 port registers
+     - S1
+   * - Register clock slew at TT (60 ps)
+     - 124 ps on 2 of 2,586 pins
+     - S1
+   * - SRAM clock lead at FF, routed
+     - -71.5 to -10.4 ps
+     - S1
+   * - SRAM clock lead at FF, tree stage
+     - +24.4 to +32.1 ps
+     - S2
+   * - Signal pins over 320 ps
+     - 109, worst 509 ps
+     - S1
+   * - Router violations, DRC markers (sampled), LVS shorts
+     - 1, 0, 0
+     - D1
+   * - Router violations, current run
+     - 2,886 after nine rounds, still routing
+     - S2
+   * - Static drop (1.0%)
+     - VDD 0.49%, VSS 0.37%
+     - S1
+   * - Placed cells, starting utilization, SLVT share
+     - 37,337, 51.9%, 7.2%
+     - S1
+   * - Scan shift simulation
+     - PASS, chains of 1,293 and 1,293
+     - S1
+   * - Verdict
+     - FAIL, 20 checks pass
+     - S1, D1
+
+The group has never been signed off on a database that carries the
+command copies, the clock trees of run C3 or the slew repair. Its latest
+sign-off figures are from S1, built without any of them, and from D1, on
+the global route of S1. Open are detailed routing and sign-off of the S2
+database, setup with the copies, the read-back output budget, and the
+views for the top.
+
+The disable-bit ECO (run E2) was tried on S1's routed group. The patch is
+168 cells, because synthesis swept the rebuilt bit 63, and it misses setup
+by 175.7 ps on placement estimates. Its detailed routing did not finish.
+Keeping the rebuilt bit 63 in the frozen layout would leave an 84-gate
+fold, which cost 17.5 ps in the trial. No layout with that keep has been
+built.
+
+dalmatian_lpm
+-------------
+
+Placement. Run T1 missed ``hclk`` setup by 113.2 ps at the first stage of
+the ``ALIVE`` synchronizer. Synthesis had merged the update engine's
+``ALIVE`` register into the root's reset register, so the crossing's
+``set_max_delay`` matched nothing. Each partition's reset register now sits
+in its update station, which synthesis keeps, and run T2 placed at
++36.8 ps.
+
+Strip. With a 23.76 um strip, global routing of a trial overflowed in the
+east-west direction under ``u_group1``, where the update bus and the AHB-Lite side meet
+(8,312 overflows after 25 rounds). The strip is now 34.56 um tall, and the
+top places without routability-driven inflation (run T3).
+
+First sign-off. T3, on the views of R1's partitions, missed setup by
+51.5 ps on 50 endpoints (the update bus into the update stations) and hold
+by 47.6 ps at FF on 21 scan inputs of the update station under
+``u_group1``. One branch of the clock tree drove a result register through
+408 ps of slew. The static drop was VSS 28.2% and VDD 4.55%. Run C2 traced
+these and fixed them in the flow:
+
+* VSS: the top rail of the strip, at y = 35.64 um, lay on the edge of a
+  macro halo and had vias to M5 only in the channels (22 vias, 466 after
+  the fix).
+* VDD: the single 1.6 um M8 and M9 straps carried up to 15.7 mA a segment.
+  Each became a group of three 2 um straps.
+* Clock slew: leaf nets of the tree builder ran up to 150 um along the
+  strip. Registers more than 40 um from their leaf buffer now move to a
+  nearer leaf of the same tree.
+* Hold on the scan inputs: the chain hopped between clock branches. Chains
+  are now ordered by clock branch.
+* Scan outputs 10 and 11 had no buffer. The stitcher now adds one.
+
+T4 was built with these fixes on the same R1 views. Its sign-off left out
+DRC, mutants, bench, coverage and the RTL check. Setup is -50.6 ps on 34
+endpoints (the update bus into the update station of ``u_group3``), and
+hold is -33.3 ps at SS on the result inputs of the merge station under
+``u_group3``. Register clock pins over 60 ps fell from 83 to 25 (worst
+101 ps). The drop fell to VDD 2.88% and VSS 2.91%, against 2.0%. Slew got
+worse on the scan enable net of the fan-out station under ``u_group3``
+(783 ps).
+
+Clock trunk. In S1 the top was built on the views of S1's partitions and
+stopped in the global-route stage, which had not ended after 2 h 15 min. The tree builder had taken the
+partition clock pins as macro sinks and balanced the strip against the
+longest internal path of the views, with 21 delay buffers (about 330 ps)
+ahead of the strip's tree. The tree stage added 8,345 hold buffers, and
+the merge stations missed hold by 143 ps (run T5). The partition pins now
+leave the clock net before the tree, and after it a trunk of BUFx16f every
+70 um feeds a driver beside each pin. The trunk is balanced on a global
+route, the top's tree uses the platform's clock wire estimate, and hold is
+repaired at global route. On S1's placement and views, the global-route
+stage took 19 min 22 s with 3,098 hold buffers and ended at -72.6 ps of
+setup and -24.5 ps of hold on 6 endpoints, on global-route parasitics
+(run T5). A third round that delayed the clock-gate branches moved the hold
+misses onto scan links (-115 ps before repair against -63.8 ps), so the
+flow does not keep it.
+
+Test controls. On S1's placed top, ``scan_en`` was a chain of 75 buffers
+and ``test_mode`` reached the partitions through two BUFx3 (615 ps at
+``u_root/test_mode``). A trunk along the strip now drives both. At
+placement the strip's scan enables went from 275 to 143 ps and the
+partitions' ``test_mode`` from 615 to 25 ps (run E1).
+
+Power grid. G1 traced the remaining drop to the M6 run from the middle of
+each partition pin to the nearest M7 strap of its net, and to M8 and M9
+straps that pdngen had built only in part. Three M7 pairs now stand in
+every free third over each partition, and M8 is filled. Our own estimate,
+not sign-off, reads VDD 1.64% and VSS 1.27% on the floorplan (run G1).
+
+Mutants. T3 caught 24 of 30 mutants against 26 needed. The bench run
+``test=bypass`` raised this to 25 of 30 (run V2). The five left change no
+output under any input that the interface allows.
+
+.. list-table:: ``dalmatian_lpm``, latest figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup at SS, sign-off on R1's views
+     - -50.6 ps on 34 endpoints
+     - T4
+   * - Hold, sign-off on R1's views
+     - -33.3 ps at SS, 58 endpoints at FF (worst -24.3 ps)
+     - T4
+   * - Setup and hold after the global-route stage, trunk, S1's views
+     - -72.6 ps, -24.5 ps on 6 endpoints (estimate)
+     - T5
+   * - Hold buffers with the trunk
+     - 3,098
+     - T5
+   * - Register clock pins over 60 ps at TT
+     - 25, worst 101 ps
+     - T4
+   * - Port skew
+     - 109 ps on 2 registers
+     - T4
+   * - Signal pins over 320 ps
+     - 244, worst 783 ps
+     - T4
+   * - Router violations after three rounds, LVS shorts
+     - 3,049, 203
+     - T4
+   * - DRC markers (sampled)
+     - 1,153
+     - T3
+   * - Static drop, sign-off (2.0%)
+     - VDD 2.88%, VSS 2.91%
+     - T4
+   * - Static drop, current grid, our estimate
+     - VDD 1.64%, VSS 1.27%
+     - G1
+   * - M7 tracks free
+     - 9,124 of 10,584 (86.2%)
+     - T4
+   * - Mutants caught
+     - 25 of 30, 26 needed
+     - V2
+   * - Standard cells at the end
+     - 22,723
+     - T4
+   * - Verdict
+     - FAIL, 15 checks pass
+     - T4
+
+The top has never been signed off on views of the current partitions, nor
+with the current flow. Its last sign-off (T4) stands on R1's views, and the
+trunk of T5, the test-control trunk of E1 and the grid of G1 have not been
+routed. Open are setup on the update bus, hold at the merge and update
+stations, the thousands of hold buffers that the strip's tree still needs
+(leaves of up to 35 sinks, gated branches tens of picoseconds off), the
+chain of 12 buffers ahead of the strip's tree, the drop at sign-off,
+routing, DRC and LVS, and the mutant bar.
+
+Flat timing
+-----------
+
+``make flat-sta`` times both levels flat, with the sign-off netlist of
+every level and the parasitics of each instance. It ran in T3, on R1's
+partitions and T3's top. The first pass left 140,389 drivers unannotated,
+because the script set the path divider of sta to the ``|`` of the SPEF
+files. With that fixed, every driver with a load is annotated.
+
+Functional setup at SS misses by 180 ps on 1,838 endpoints, worst from a
+fan-out station in the strip into the bucket inputs of ``u_group3``. Hold
+misses by 28 ps at SS and 55 ps at FF on 196 endpoints (``rst_n`` into the
+top's reset register, scan inputs of the update stations). 31 partition
+port budgets are over, the ``fwd_*`` inputs of the group copies worst
+(0.570 ns against 0.300 ns in ``u_group3``). Shift-mode setup passes at
++547 ps.
+
+Two causes stand open in the design review (rows K1 and K2). The port
+registers of the partitions and the strip registers that face them share
+only the clock port, so the 5% derates act on about 425 ps of unshared
+latency on each side, about 43 ps of hold at FF and 65 ps of setup at SS.
+At SS the strip registers also came up to 21 ps after the port registers
+of the groups. With the trunk at the tree stage, on placement parasitics, port registers
+less the strip registers facing them read -5.8 to +12.6 ps at FF and -20.6
+to +1.8 ps at SS (run T5).
+
+.. list-table:: Flat timing, latest figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Functional setup at SS
+     - -180 ps on 1,838 endpoints
+     - T3
+   * - Hold at SS and at FF
+     - -28 ps and -55 ps, 196 endpoints
+     - T3
+   * - Shift-mode setup
+     - +547 ps
+     - T3
+   * - Partition port budgets over
+     - 31, worst 0.570 ns against 0.300 ns
+     - T3
+
+Neither S1 nor S2 reached flat timing, so it has not run on any netlist
+after T3, and not on the netlists of the current partitions.
