@@ -93,7 +93,7 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
 | `flow/` | OpenROAD-flow-scripts configuration of each level, hook scripts, constraints |
 | `signoff/` | sign-off configuration of each level and the specification's limits |
 | `designs/` | design description of each level for sign-off |
-| `doc/` | specification, interface note, design review |
+| `doc/` | specification, interface note, design review, chip integration note, closure note |
 | `runs/` | run table and records |
 | `eco/` | the disable-bit ECO as patches, and its layout stage |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
