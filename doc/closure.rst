@@ -11,8 +11,8 @@ S2 routed and signed off the root, and the group was still in detailed
 routing when its record was written. Flat timing across the levels has run
 once, in run T3.
 
-Slack is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
-uncertainty, and hold at the corner named. Figures on paths through the
+Setup slack is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
+uncertainty, and hold slack at the corner named. Figures on paths through the
 SRAMs rest on typical-only macro views with a 10% derate and are estimates.
 
 lpm_root
@@ -32,8 +32,8 @@ buffers with fanouts of 60 and 36 (run P3). Each macro now has copies of
 
 Power grid. R1 read 4.98% on VSS at the junction of the logic columns. The
 rail at y = 114.48 um lay on the edge of a macro halo, and pdngen put no via
-stack on it (run C2). The halo of each macro grid now stops half a row short of the rows'
-halo. R2 read VDD 0.46% and VSS 0.48%, and S2 reads 0.27%.
+stack on it (run C2). The halo of each macro grid now stops half a row short
+of the rows' halo. R2 read VDD 0.46% and VSS 0.48%, and S2 reads 0.27%.
 
 Routing. R1, R2 and S1 stopped the detailed router after three rounds and
 kept 4,299, 4,100 and 4,016 violations. Run D1 took S1's global route to
@@ -59,8 +59,8 @@ select of the read multiplexers in the SRAM wrappers and on the
 ``command_bank`` fan-out. The slew was made in the wire on M2 and M3. The
 timing repair and incremental routes that followed the last slew repair at
 global route changed those nets again, and the global-route estimate read
-low for them (run E1). A slew repair now follows
-the timing repair of the global-route stage. S2 has no pin over the limit.
+low for them (run E1). A slew repair now follows the timing repair of the
+global-route stage. S2 has no pin over the limit.
 
 Hold. Hold passed in S1 (+7.2 ps at FF). In S2 it misses at the
 ``upd_data`` and ``upd_word`` input ports into the command registers, by
@@ -179,10 +179,10 @@ clock slew at TT on the two scan observation registers of the wrapper of
 ``g_macro[9]``. The causes were those of the root, with 34 delay buffers in
 the register tree (run C3). ``rdb_data[62]`` sat on a leaf whose buffer
 input had 116 ps of slew, and the observation registers on a leaf 100 um
-away. The fix is the one given for the root. On S1's
-placement at the tree stage it gave leads of +23.2 to +34.7 ps and port
-registers within 18.9 ps of the mean at FF and 19.2 ps at SS, with hold
-buffers down from 3,312 to 1,798 (run C3). The tree stage of S2 gave
+away. The fix is the one given for the root. On S1's placement at the tree
+stage it gave leads of +23.2 to +34.7 ps and port registers within 18.9 ps
+of the mean at FF and 19.2 ps at SS, with hold buffers down from 3,312 to
+1,798 (run C3). The tree stage of S2 gave
 +24.4 to +32.1 ps and 1,391 hold buffers.
 
 The tree stage of S2 first stopped on ``ODB-0362``, an attempt to destroy
@@ -281,9 +281,10 @@ in its update station, which synthesis keeps, and run T2 placed at
 +36.8 ps.
 
 Strip. With a 23.76 um strip, global routing of a trial overflowed in the
-east-west direction under ``u_group1``, where the update bus and the AHB-Lite side meet
-(8,312 overflows after 25 rounds). The strip is now 34.56 um tall, and the
-top places without routability-driven inflation (run T3).
+east-west direction under ``u_group1``, where the update bus and the
+AHB-Lite side meet (8,312 overflows after 25 rounds). The strip is now
+34.56 um tall, and the top places without routability-driven inflation (run
+T3).
 
 First sign-off. T3, on the views of R1's partitions, missed setup by
 51.5 ps on 50 endpoints (the update bus into the update stations) and hold
@@ -292,16 +293,16 @@ by 47.6 ps at FF on 21 scan inputs of the update station under
 408 ps of slew. The static drop was VSS 28.2% and VDD 4.55%. Run C2 traced
 these and fixed them in the flow:
 
-* VSS: the top rail of the strip, at y = 35.64 um, lay on the edge of a
-  macro halo and had vias to M5 only in the channels (22 vias, 466 after
-  the fix).
-* VDD: the single 1.6 um M8 and M9 straps carried up to 15.7 mA a segment.
-  Each became a group of three 2 um straps.
-* Clock slew: leaf nets of the tree builder ran up to 150 um along the
-  strip. Registers more than 40 um from their leaf buffer now move to a
-  nearer leaf of the same tree.
-* Hold on the scan inputs: the chain hopped between clock branches. Chains
-  are now ordered by clock branch.
+* The VSS drop came from the top rail of the strip, at y = 35.64 um, which
+  lay on the edge of a macro halo and had vias to M5 only in the channels
+  (22 vias, 466 after the fix).
+* The VDD drop came from the single 1.6 um M8 and M9 straps, which carried
+  up to 15.7 mA a segment. Each became a group of three 2 um straps.
+* The clock slew came from leaf nets of the tree builder that ran up to
+  150 um along the strip. Registers more than 40 um from their leaf buffer
+  now move to a nearer leaf of the same tree.
+* The hold misses on the scan inputs came from a chain that hopped between
+  clock branches. Chains are now ordered by clock branch.
 * Scan outputs 10 and 11 had no buffer. The stitcher now adds one.
 
 T4 was built with these fixes on the same R1 views. Its sign-off left out
@@ -314,20 +315,20 @@ worse on the scan enable net of the fan-out station under ``u_group3``
 (783 ps).
 
 Clock trunk. In S1 the top was built on the views of S1's partitions and
-stopped in the global-route stage, which had not ended after 2 h 15 min. The tree builder had taken the
-partition clock pins as macro sinks and balanced the strip against the
-longest internal path of the views, with 21 delay buffers (about 330 ps)
-ahead of the strip's tree. The tree stage added 8,345 hold buffers, and
-the merge stations missed hold by 143 ps (run T5). The partition pins now
-leave the clock net before the tree, and after it a trunk of BUFx16f every
-70 um feeds a driver beside each pin. The trunk is balanced on a global
-route, the top's tree uses the platform's clock wire estimate, and hold is
-repaired at global route. On S1's placement and views, the global-route
-stage took 19 min 22 s with 3,098 hold buffers and ended at -72.6 ps of
-setup and -24.5 ps of hold on 6 endpoints, on global-route parasitics
-(run T5). A third round that delayed the clock-gate branches moved the hold
-misses onto scan links (-115 ps before repair against -63.8 ps), so the
-flow does not keep it.
+stopped in the global-route stage, which had not ended after 2 h 15 min. The
+tree builder had taken the partition clock pins as macro sinks and balanced
+the strip against the longest internal path of the views, with 21 delay
+buffers (about 330 ps) ahead of the strip's tree. The tree stage added 8,345
+hold buffers, and the merge stations missed hold by 143 ps (run T5). The
+partition pins now leave the clock net before the tree, and after it a trunk
+of BUFx16f every 70 um feeds a driver beside each pin. The trunk is balanced
+on a global route, the top's tree uses the platform's clock wire estimate,
+and hold is repaired at global route. On S1's placement and views, the
+global-route stage took 19 min 22 s with 3,098 hold buffers and ended at
+-72.6 ps of setup and -24.5 ps of hold on 6 endpoints, on global-route
+parasitics (run T5). A third round that delayed the clock-gate branches
+moved the hold misses onto scan links (-115 ps before repair against
+-63.8 ps), so the flow does not keep it.
 
 Test controls. On S1's placed top, ``scan_en`` was a chain of 75 buffers
 and ``test_mode`` reached the partitions through two BUFx3 (615 ps at
@@ -418,19 +419,19 @@ files. With that fixed, every driver with a load is annotated.
 Functional setup at SS misses by 180 ps on 1,838 endpoints, worst from a
 fan-out station in the strip into the bucket inputs of ``u_group3``. Hold
 misses by 28 ps at SS and 55 ps at FF on 196 endpoints (``rst_n`` into the
-top's reset register, scan inputs of the update stations). 31 partition
-port budgets are over, the ``fwd_*`` inputs of the group copies worst
+top's reset register, scan inputs of the update stations). Of the partition
+port budgets, 31 are over, the ``fwd_*`` inputs of the group copies worst
 (0.570 ns against 0.300 ns in ``u_group3``). Shift-mode setup passes at
 +547 ps.
 
-Two causes stand open in the design review (rows K1 and K2). The port
+Two causes stand open in the Design review (rows K1 and K2). The port
 registers of the partitions and the strip registers that face them share
 only the clock port, so the 5% derates act on about 425 ps of unshared
-latency on each side, about 43 ps of hold at FF and 65 ps of setup at SS.
-At SS the strip registers also came up to 21 ps after the port registers
-of the groups. With the trunk at the tree stage, on placement parasitics, port registers
-less the strip registers facing them read -5.8 to +12.6 ps at FF and -20.6
-to +1.8 ps at SS (run T5).
+latency on each side, about 43 ps of hold at FF and 65 ps of setup at SS. At
+SS the strip registers also came up to 21 ps after the port registers of the
+groups. With the trunk at the tree stage, on placement parasitics, port
+registers less the strip registers facing them read -5.8 to +12.6 ps at FF
+and -20.6 to +1.8 ps at SS (run T5).
 
 .. list-table:: Flat timing, latest figures
    :header-rows: 1

@@ -10,9 +10,9 @@ at the west edge and results leave at the east edge. Clocks, resets, the
 AHB-Lite port and the test ports are on the south edge. The behaviour at
 the ports is given in the interface note (Dalmatian-LPM interface).
 
-No level has passed sign-off. The figures below name the run that gave
-them, and the misses still open are listed at the end. The history of each
-level is in the closure note (Dalmatian-LPM closure).
+No level has passed sign-off, and the history of each level is in the
+closure note (Dalmatian-LPM closure). Every figure below names the run that
+gave it.
 
 Ports
 -----
@@ -53,7 +53,7 @@ loaded with 5 fF, and the results with 10 fF. The port delays count from the
 clock at the register nearest the mean register arrival
 (``at_mean_arrival`` in the constraints), not from the clock port. The
 insertion delay inside the block is therefore on both sides of a port
-budget (design review, row K3), and the chip must time its side against the
+budget (Design review, row K3), and the chip must time its side against the
 same arrival (Clocks, below). Minimum delays are 0 on every port. In
 functional mode ``scan_en`` and ``test_mode`` are held at 0.
 
@@ -99,8 +99,8 @@ Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
 
 Both clocks carry 25 ps of setup and 8 ps of hold uncertainty, with 5%
 early and late derates on cells and nets. Inside the block each partition
-port has a budget against ``clk`` (specification, Partition budgets), and
-the hand-off views carry those budgets for each level.
+port has a budget against ``clk`` (Dalmatian-LPM specification, Partition
+budgets), and the hand-off views carry those budgets for each level.
 
 Clocks
 ------
@@ -115,9 +115,9 @@ partitions' clock pins are taken off the clock net before the tree is built.
 A trunk of BUFx16f every 70 um along the middle of the strip then feeds a
 driver beside each partition pin, and the strip's own tree starts behind a
 chain of buffers that brings the strip registers facing the partitions to
-the arrival of the partitions' port registers at FF (specification, Clocks
-and scan, and run T5).
-``hclk`` has the tree builder's tree alone (design review, row K7).
+the arrival of the partitions' port registers at FF (Dalmatian-LPM
+specification, Clocks and scan, and run T5). ``hclk`` has the tree
+builder's tree alone (Design review, row K7).
 
 Three kinds of figure give the insertion delay:
 
@@ -190,7 +190,8 @@ Three kinds of figure give the insertion delay:
      - not recorded
      - S1
    * - ``dalmatian_lpm``
-     - Partition clock pins, tree stage with the trunk
+     - Partition clock pins, tree stage with the trunk, placement
+       parasitics
      - 151.7 to 191.2 ps
      - not recorded
      - not recorded
@@ -245,11 +246,11 @@ while its reset is low. No register in the block has an asynchronous reset.
      - The AHB-Lite side and the command request.
 
 In functional operation the two resets need no order. Neither domain's
-logic uses the other's reset, and either may be asserted alone (interface
-note, Where requests meet). After ``rst_n`` the block clears its tables.
-``req_skip_next`` stays high until the clear ends, at most 300 cycles after
-``rst_n`` is released, and ``STATUS.READY`` and ``EVENTS.CLEARED`` report
-the end.
+logic uses the other's reset, and either may be asserted alone
+(Dalmatian-LPM interface, Where requests meet). After ``rst_n`` the block
+clears its tables. ``req_skip_next`` stays high until the clear ends, at
+most 300 cycles after ``rst_n`` is released, and ``STATUS.READY`` and
+``EVENTS.CLEARED`` report the end.
 
 After scan test the order matters. ``scan_en`` must be low whenever a reset
 is expected to act, because a reset taken while it is high has no defined
@@ -271,10 +272,9 @@ is 64 tracks wide, the first starting at track 64 of the M7 grid (counted
 from 0 at the west end), and runs over the full height of the die as an
 obstruction that covers the wires of those tracks. Where the last period is
 short, the reservation is widened at the east end so that at least a third
-of the tracks are reserved. The top's M7
-straps and wires stay in the two free thirds: one VDD and VSS pair in each
-free third over the strip and channels, and three pairs over each
-partition (run G1).
+of the tracks are reserved. The top's M7 straps and wires stay in the two
+free thirds, with one VDD and VSS pair in each free third over the strip and
+channels and three pairs over each partition (run G1).
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +301,10 @@ Supplies and IR drop
 --------------------
 
 The block has one supply domain with the nets VDD and VSS. The clock target
-is set at SS, 0.63 V and 100 C (specification, Targets). The top level has no
-supply pins of its own (run G1). The chip reaches it through bumps on its
-M9 straps, and the partitions' M6 pins are fed from the top's grid through
-its M7 straps and V6 stacks.
+is set at SS, 0.63 V and 100 C (Dalmatian-LPM specification, Targets). The
+top level has no supply pins of its own (run G1). The chip reaches it
+through bumps on its M9 straps, and the partitions' M6 pins are fed from
+the top's grid through its M7 straps and V6 stacks.
 
 We assume flip-chip bumps on a 50 um grid for each rail, with VSS offset
 from VDD by half a pitch in both directions. Each bump sits on the M9 strap
@@ -398,8 +398,8 @@ Hand-off views
 In the flow the GDS is the final stream of each level, and the top's
 stream has the partitions' streams merged into it. The partitions' LEF and
 Liberty views are written by ``make abstracts`` (``write_abstract.tcl``).
-Each corner has an OpenROAD session of its own, on the final database with its
-parasitics, because ``write_timing_model`` with several corners loaded
+Each corner has an OpenROAD session of its own, on the final database with
+its parasitics, because ``write_timing_model`` with several corners loaded
 gives every view the slow corner's clock-to-output. The port driving cells
 are left out of the constraints, since the model would count the clock
 port's driver into every arc. The typical view uses the platform's typical
@@ -531,8 +531,8 @@ Open misses
      - T4
    * - ``dalmatian_lpm``
      - Routing and LVS
-     - 3,049 router violations after three rounds (2,877 in the sign-off
-       row), 203 shorts
+     - 3,049 router violations after three rounds (2,877 in the pending
+       list of sign-off), 203 shorts
      - T4
    * - ``dalmatian_lpm``
      - DRC
