@@ -149,3 +149,27 @@ $(ECO_HANDOFF)/lpm_group.lef: $(ECO_HANDOFF)/lpm_group_slow.lib
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(ECO_HANDOFF)/lpm_group_$(corner).latency: $(ECO_HANDOFF)/lpm_group_$(corner).lib))
 
 $(eval $(call HANDOFF_RULE,eco,lpm_group,$(ECO_LAYOUT),signoff/lpm_group_eco.toml))
+
+# SELF-TEST
+# The budget generator passes on a small case in tests/cases and must fail,
+# with its reason, on an SDC line it cannot parse, a name that matches no
+# port and a missing SDC.
+HANDOFF_CASES := tests/cases
+HANDOFF_SELFTEST := build/handoff_selftest
+handoff_case = python3 scripts/handoff_budgets.py --pins $(HANDOFF_CASES)/handoff_pins.csv --config $(HANDOFF_CASES)/$(2) \
+  --sdc func=$(HANDOFF_CASES)/$(3) --output $(HANDOFF_SELFTEST)/$(1).csv > $(HANDOFF_SELFTEST)/$(1).log 2>&1
+handoff_expect = grep -q -F '$(2)' $(HANDOFF_SELFTEST)/$(1).log || { echo "handoff-selftest: no '$(2)' in $(1).log"; exit 1; }
+
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST)
+	mkdir -p $(HANDOFF_SELFTEST)
+	$(call handoff_case,good,handoff_budgets.toml,handoff_func.sdc)
+	test $$(tail -n +2 $(HANDOFF_SELFTEST)/good.csv | wc -l) -eq 4
+	grep -q -x -F 'scan_out,output,func,clk,u_port/CLK,0.0000,0.2500,0.0000,0.2499,*' $(HANDOFF_SELFTEST)/good.csv
+	! $(call handoff_case,unparsed,handoff_budgets.toml,handoff_func_unparsed.sdc)
+	$(call handoff_expect,unparsed,handoff_func_unparsed.sdc:8: cannot parse set_input_delay word -source_latency_included)
+	! $(call handoff_case,unmatched,handoff_unmatched.toml,handoff_func.sdc)
+	$(call handoff_expect,unmatched,[[timing.port]] name res_* matches no port of the level)
+	! $(call handoff_case,missing,handoff_budgets.toml,handoff_missing.sdc)
+	$(call handoff_expect,missing,missing input file $(HANDOFF_CASES)/handoff_missing.sdc)
+	@echo "handoff-selftest: the budget generator failed on every bad input, as expected"

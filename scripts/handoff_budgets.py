@@ -275,7 +275,7 @@ def main():
 
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     with arguments.output.open("w", newline="") as file:
-        writer = csv.writer(file)
+        writer = csv.writer(file, lineterminator="\n")
         writer.writerow(["port", "direction", "mode", "clock", "reference_pin", "delay_min_ns", "delay_max_ns",
                          "budget_min_ns", "budget_max_ns", "budget_names"])
         writer.writerows(rows)

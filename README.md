@@ -118,6 +118,7 @@ rumur (Debian package `rumur`).
 | `make check-floorplan-lpm_group` | floorplan and scan targets on the placed database |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on each and the own checks; one verdict a level (hours, outside CI) |
 | `make abstracts` | the partitions' LEF and Liberty views, one session a corner |
+| `make handoff`, `make handoff-LEVEL`, `make handoff-eco`, `make handoff-selftest` | every level's views for chip integration in `build/handoff/frozen` and the ECO'd group's in `build/handoff/eco` (GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode, pin order, port budgets), and the budget generator's failure on bad inputs |
 | `make scan-shift-LEVEL`, `make scan-shift-selftest` | scan shift simulation through every chain of a level's final netlist, and its failure on a shortened and a broken chain |
 | `make targets-LEVEL`, `make targets-selftest` | SLVT share, starting utilization, channels, outline, pin edges and free M7 tracks |
 | `make clock-report-LEVEL` | insertion delay, skew, clock pin slew and SRAM clock lead at each corner and mode |
