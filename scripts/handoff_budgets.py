@@ -69,10 +69,10 @@ def number(word, where):
 def read_lines(path):
     text = path.read_text()
     joined = re.sub(r"\\\n", " ", text)
-    for number_, line in enumerate(joined.splitlines(), 1):
+    for line_number, line in enumerate(joined.splitlines(), 1):
         line = line.strip()
         if line and not line.startswith("#"):
-            yield f"{path}:{number_}", line
+            yield f"{path}:{line_number}", line
 
 
 # SDC AS WRITTEN BY WRITE_SDC
@@ -212,7 +212,7 @@ def budget(tables, port, kind, mode, clocks, clock):
 
 
 def ns(value):
-    return "" if value is None or value == "" else f"{value:.4f}"
+    return "" if value is None else f"{value:.4f}"
 
 
 def main():
@@ -269,7 +269,7 @@ def main():
                 if clock not in clocks:
                     raise InputError(f"{sdcs[mode]}: delay on {port} against clock {clock}, which is not created")
                 window = budget(tables, port, entry["kind"], mode, clocks, clock)
-                low, high, names = window if window else ("", "", "")
+                low, high, names = window or (None, None, "")
                 rows.append([port, direction, mode, clock, reference,
                              *(ns(value) for value in (entry["min"], entry["max"], low, high)), names])
 
