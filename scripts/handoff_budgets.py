@@ -191,6 +191,8 @@ def names_of(table, where):
     return names
 
 
+# The budget is the first table that names the port in this mode and gives a
+# window for its direction, the level's own tables before those it includes.
 def budget(tables, port, kind, mode, clocks, clock):
     for where, table in tables:
         if "modes" in table and mode not in table["modes"]:
