@@ -36,6 +36,7 @@ step early_lpm_root make ci-early-lpm_root
 step early_dalmatian_lpm make ci-early-dalmatian_lpm
 step xprop make xprop
 step xprop_selftest make xprop-selftest
+step handoff_selftest make handoff-selftest
 wait "${pids[@]}"
 
 # SUMMARY
@@ -50,7 +51,7 @@ for status in "$LOG"/*.status; do
     echo "failed: $name (log $LOG/$name.log)"
   fi
 done
-expected=11
+expected=12
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps left a verdict"
   failed=$((failed + expected - passed - failed))
