@@ -950,6 +950,14 @@ given in its commit. These changes were made after the freeze:
        at the partition's foot into the write data of the far macros
        (worst ``clear`` into ``g_macro[7]``), and the root by 65.9 ps from
        ``command_bank[0]`` into the address of ``g_macro[3]``.
+   * - The group keeps the rebuilt bit 63 of every tested entry as a net
+       without loads (``entry_disable_rebuilt``, 12 bits), held through dead
+       logic removal by the floorplan hook
+     - Run E2: with the bit swept by synthesis, the disable-bit ECO had to
+       rebuild it from the macros' bypass outputs (168 cells, 175.7 ps short
+       of setup on placement estimates). The plan folds the rebuilt bit
+       into the entry length (Design review, R4), and with the bit kept
+       the fold alone cost 17.5 ps.
 
 ECO: entry disable bit
 ----------------------
@@ -957,8 +965,9 @@ ECO: entry disable bit
 This section gives the behaviour of the disable-bit ECO, a change applied
 after sign-off. The frozen RTL does not have it. There bit 63 of an entry is
 a reserved bit like bits 62 to 42, stored, read back and not used by
-lookups. The package names its position (``ENTRY_DISABLE_BIT``), and no
-logic reads it.
+lookups. The package names its position (``ENTRY_DISABLE_BIT``). No logic
+reads it, but the group keeps the rebuilt bit of each tested entry
+(``entry_disable_rebuilt``) for the ECO.
 
 Entry format with the ECO:
 

@@ -41,15 +41,15 @@
  
    // CLOCKS, RESETS AND TEST PORTS
    logic        clk;
-@@ -478,6 +479,7 @@
-         lookup.unchecked = shift_seen || (test_last >= 0 && k <= test_last + 3);
+@@ -527,6 +528,7 @@
+         lookup.bypass = 0;
          in_flight[p].push_back(lookup);
          if (rule_tracking && !lookup.unchecked) note_rule(key, p);
 +        if (withdraw_watch && !lookup.unchecked) note_withdraw_edge(k, key, lookup);
        end
      end
    endfunction
-@@ -1085,6 +1087,10 @@
+@@ -1134,6 +1136,10 @@
        int length = int'(entry[21:16]);
        logic [15:0] offset = key[15:0] ^ entry[15:0];
        if (lpm_ref_model::entry_matches(key, entry)) matching.push_back(e);
@@ -60,7 +60,7 @@
        if (!decision::shown(key, node, row, e)) continue;
        decision_seen[group][p][e][length] = 1;
        if (length >= 17 && length <= 32) begin
-@@ -2686,6 +2692,146 @@
+@@ -2878,6 +2884,146 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -207,7 +207,7 @@
    // RUN
    // ---------------------------------------------------------------------------
  
-@@ -2812,6 +2958,9 @@
+@@ -3007,6 +3153,9 @@
      switch_index = 0;
      switch_word = 0;
      switch_value = 0;
@@ -217,10 +217,10 @@
      edge_ps = 0;
      edge_index = 0;
      hclk_stretch = 0.0;
-@@ -2859,6 +3008,7 @@
-       "drops": test_drops();
+@@ -3055,6 +3204,7 @@
        "scan": test_scan();
        "protocol": test_protocol();
+       "bypass": test_bypass();
 +      "disable": test_disable();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -117,6 +117,13 @@ foreach inst [$block getInsts] {
 # Only the new cells and the nets that they join may be sized or buffered:
 # the patch's inputs are the bypass outputs beside the macros, which drove
 # only short wires before.
+# The group's kept disable-bit nets came in dont_touch and have loads now.
+dict for { net_name value } $touched {
+  set net [$block findNet $net_name]
+  if { $net ne "NULL" && [string match $::env(ECO_KEPT_NETS) $net_name] } {
+    $net setDoNotTouch 0
+  }
+}
 set held_insts {}
 set held_nets {}
 foreach inst [$block getInsts] {

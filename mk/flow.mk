@@ -65,11 +65,12 @@ SELFTEST := $(FLOW_BUILD)/lpm_group/selftest
 check-floorplan-selftest:
 	mkdir -p $(SELFTEST)
 	cd $(SELFTEST) && SOURCE_ODB=$(call results,lpm_group)/3_place.odb BAD_ODB=$(SELFTEST)/bad.odb \
-	  openroad -no_init -no_splash -exit $(REPO)/scripts/make_bad_floorplan.tcl
+	  ECO_KEPT_NETS='entry_disable_rebuilt*' openroad -no_init -no_splash -exit $(REPO)/scripts/make_bad_floorplan.tcl
 	rm -f $(call logs,lpm_group)/check_floorplan.log
 	-$(call check,lpm_group,check_floorplan,CHECK_ODB=$(SELFTEST)/bad.odb)
 	grep -q 'FAIL .*u_macro.* is off the site grid' $(call logs,lpm_group)/check_floorplan.log
 	grep -q 'FAIL pin .* is not on the south edge' $(call logs,lpm_group)/check_floorplan.log
+	grep -q 'FAIL .* rebuilt disable-bit nets are driven' $(call logs,lpm_group)/check_floorplan.log
 	tail -n 1 $(call logs,lpm_group)/check_floorplan.log | grep -q '^check_floorplan: FAIL'
 	@echo "check-floorplan-selftest: the check failed on the bad database, as expected"
 

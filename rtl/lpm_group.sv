@@ -272,6 +272,20 @@ module lpm_group
     end
   end
 
+  // ECO HOOK
+  // The rebuilt disable bit of every tested entry is kept through synthesis,
+  // although no logic reads it, so that the disable-bit ECO only has to fold
+  // it into the entry length (Design review, R4).
+  (* keep *) logic [PIPES*ENTRIES_PER_BUCKET-1:0] entry_disable_rebuilt;
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      for (int e = 0; e < ENTRIES_PER_BUCKET; e++) begin
+        entry_disable_rebuilt[p*ENTRIES_PER_BUCKET + e] = bucket_data[p*BUCKET_BITS + e*ENTRY_BITS + ENTRY_DISABLE_BIT];
+      end
+    end
+  end
+
   // ENTRY MATCH AND LONGEST SELECT
   for (genvar p = 0; p < PIPES; p++) begin : g_pipe
     logic [ENTRIES_PER_BUCKET-1:0] match;

@@ -341,6 +341,26 @@ if { $stitched != [llength $scan_flops] } {
   fail "the chains hold $stitched of [llength $scan_flops] scan flops"
 }
 
+# ECO HOOK
+# The group keeps its rebuilt disable bits for the ECO, each net driven.
+if { [info exists ::env(ECO_KEPT_NETS)] } {
+  set driven 0
+  foreach net [$block getNets] {
+    if { [string match $::env(ECO_KEPT_NETS) [$net getName]] } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          incr driven
+          break
+        }
+      }
+    }
+  }
+  puts "ECO hook: $driven driven nets match $::env(ECO_KEPT_NETS), expected $::env(ECO_KEPT_NET_COUNT)"
+  if { $driven != $::env(ECO_KEPT_NET_COUNT) } {
+    fail "$driven rebuilt disable-bit nets are driven, expected $::env(ECO_KEPT_NET_COUNT)"
+  }
+}
+
 if { $failures > 0 } {
   puts "check_floorplan: FAIL, $failures findings"
   exit 1

@@ -23,4 +23,17 @@ place_pin -pin_name {upd_data[0]} -layer [[$box getTechLayer] getName] \
   -force_to_die_boundary
 puts "Moved pin upd_data\[0\] to the north edge"
 
+# UNDRIVEN ECO NET
+foreach net [$block getNets] {
+  if { [string match $::env(ECO_KEPT_NETS) [$net getName]] } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        $iterm disconnect
+      }
+    }
+    puts "Disconnected the driver of [$net getName]"
+    break
+  }
+}
+
 write_db $::env(BAD_ODB)

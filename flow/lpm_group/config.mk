@@ -22,10 +22,14 @@ export PINS_MIDDLE = scan_in scan_en test_mode rst_n clk upd_valid upd_write upd
 export PINS_EAST_PIPES = res_valid res_tag res_hit res_nexthop res_length
 export PINS_EAST = rdb_valid rdb_data
 
-# ECO SPARES AND ROOM
+# ECO SPARES, ROOM AND KEPT NETS
 # The entry match region of run S1's group, the registers of the entry stage
-# and the gates on both sides of them (run E2).
+# and the gates on both sides of them (run E2). The rebuilt disable bits stay
+# in the netlist for the ECO (Design review, R4).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/group_global_place.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/group_floorplan.tcl
+export ECO_KEPT_NETS = entry_disable_rebuilt*
+export ECO_KEPT_NET_COUNT = 12
 export ECO_SPARE_REGION = 58 12 79 85
 export ECO_SPARE_GROUPS = 22
 export ECO_ROOM_STRIPS = 3
