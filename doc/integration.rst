@@ -407,9 +407,21 @@ cells and the macro views. The LEF is written in the slow session, with
 the occupied layers bloated. The same session writes the mean register
 latency file for its corner (Clocks, above).
 
-No run in the run table has built or checked these views. Every database
-that they can be taken from today has failed sign-off. Run E2 left no
-routed ECO database, so the ECO views have no layout to come from yet.
+The SPEF comes from OpenROAD's extraction with the platform's rules, which
+hold one process corner, so the three corner files are the same extraction.
+The SDC of each mode is the level's constraints as OpenSTA reads them with
+that mode selected, written out with the reference pins resolved. The pin
+order gives each port's edge, layer, position and index along the edge, and
+the port budgets give each port's delay by mode with the window that the
+level's sign-off configuration sets for it. ``make handoff-selftest``
+checks that the budget generator stops on an unparsed constraint, on a
+budget name that matches no port and on a missing file.
+
+The views were built on copies of the routed root of run S2 and the routed
+group of run S1, and not on the top, which has no routed database of the
+current flow. Every database that they can be taken from today has failed
+sign-off. Run E2 left no routed ECO database, so the ECO views have no
+layout to come from yet.
 
 Open misses
 -----------
