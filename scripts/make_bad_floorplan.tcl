@@ -26,6 +26,7 @@ puts "Moved pin upd_data\[0\] to the north edge"
 # UNDRIVEN ECO NET
 foreach net [$block getNets] {
   if { [string match $::env(ECO_KEPT_NETS) [$net getName]] } {
+    $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         $iterm disconnect
