@@ -303,3 +303,43 @@ without taps and macros.
      - 
      - 
      - `Top grid over the partitions <g1_top_grid.rst>`_
+   * - S3
+     - ``lpm_root``
+     - make signoff, GDS and sign-off
+     - -22.7
+     - -39
+     - -10.1 (SS)
+     - 0
+     - 1 router, 0 DRC, 0 shorts
+     - 25,001
+     - `make signoff with the scan reorder fix <s3_make_signoff.rst>`_
+   * - D2
+     - ``lpm_group``
+     - placement density 0.48 and vertical layers held back, stopped in global routing
+     - +0.4 (flow, after the tree)
+     - 0
+     - 
+     - 3,424 gcells after 30 rounds
+     - not run
+     - 
+     - `The group's logic column <d2_group_column.rst>`_
+   * - E3
+     - ``lpm_group``
+     - rebuilt disable bit kept, synthesis to placement
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - `Disable bit kept for the ECO <e3_disable_bit_kept.rst>`_
+   * - R3
+     - ``lpm_root``
+     - timing repair on S3's routed root, stopped in detailed routing
+     - +7.4 (own extraction, before routing again)
+     - 0
+     - +7.2 (flow, 10 ps margin)
+     - 
+     - 1,570,961 router, then a crash
+     - 
+     - `Timing repair on the routed root <r3_route_repair.rst>`_
