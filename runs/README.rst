@@ -335,11 +335,21 @@ without taps and macros.
      - `Disable bit kept for the ECO <e3_disable_bit_kept.rst>`_
    * - R3
      - ``lpm_root``
-     - timing repair on S3's routed root, stopped in detailed routing
-     - +7.4 (own extraction, before routing again)
+     - timing repair on S3's routed root and routing again, third attempt
+     - +2.6 (own extraction)
      - 0
-     - +7.2 (flow, 10 ps margin)
+     - +1.7 (own extraction)
      - 
-     - 1,570,961 router, then a crash
+     - 1 router (first attempts 1,570,961, then a crash)
      - 
      - `Timing repair on the routed root <r3_route_repair.rst>`_
+   * - T6
+     - ``dalmatian_lpm``, on S3's root and S3's group at global route
+     - GDS merge stopped (no group GDS), sign-off in part
+     - -31.0
+     - -127
+     - -29.6 (FF)
+     - 0
+     - 0 router
+     - 25,165 (global route)
+     - `The top on S3's partitions <t6_top_on_current_views.rst>`_

@@ -29,20 +29,56 @@ itself worked:
      -
      - 65, on 132 nets
 
-The routing did not. With the touched nets given to an incremental global
-route and then to the detailed router, the router's first round reached
-1,570,961 violations and thousands of broken nets, and then crashed (exit
-139). With a full global route in place of the incremental one, it reached
-611,678 violations at 30% of its first round, and we stopped it. The
-detailed router run alone on the same database as loaded, with no change
-at all, found 25 violations at half of its first round. So the global
-route after the edits, which gives every net new guides, is what sets the
-router against the existing wires, and run E2's ECO attempt met the same
-(1,277,374 violations). The flow does not carry the repair.
+The first two attempts failed in routing. With the touched nets given to
+an incremental global route and then to the detailed router, the router's
+first round reached 1,570,961 violations and thousands of broken nets, and
+then crashed (exit 139). With a full global route in place of the
+incremental one, it reached 611,678 violations at 30% of its first round,
+and we stopped it. Two runs on the unchanged database found the cause:
 
-Next to try: the repair in the global-route stage's own session with
-margins that cover the difference to the routed result, or guides written
-only for the touched nets. The difference is large on the root's update
-ports: on the loaded routed database their hold read +1.6 ps with the
-constraints as the global-route stage had left them, and -7.7 ps once the
-constraints were read again over the extracted parasitics.
+.. list-table::
+   :header-rows: 1
+
+   * - Session on S3's loaded ``5_2_route.odb``
+     - Detailed router, first round
+   * - ``detailed_route`` alone
+     - 25 violations at 50%
+   * - ``extract_parasitics``, then ``detailed_route``
+     - 614,760 violations at 30%
+
+After the extraction in the same session the router takes every existing
+wire for a violation. Run E2's ECO attempt, which reported 1,277,374
+violations, may have met something else: it did not extract.
+
+Third attempt
+-------------
+
+The extraction ran in a session of its own and wrote a SPEF, which the
+repair session read for both corners. The repair was the same (65 cells,
+132 nets), and the router then went 548 / 81 / 63 / 10 / 10 / 1 ... / 1
+over 16 rounds. Timing on a new extraction of the result, functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lpm_root``
+     - S3 (sign-off)
+     - After the repair (own extraction)
+   * - Setup, SS
+     - -22.7 ps
+     - +2.6 ps
+   * - Hold, worst corner
+     - -10.1 ps
+     - +1.7 ps
+   * - Router violations
+     - 1
+     - 1
+
+Fix
+---
+
+The flow now runs the repair before fill (``route_repair.tcl`` as
+``PRE_FILLCELL_TCL`` of both partitions, with ``route_extract.tcl`` as the
+extraction session it starts). Its margins are 5 ps for setup and 10 ps for
+hold, and its detailed routing has the same 21-round bound. The sign-off
+command has not been run on a repaired database.

@@ -112,7 +112,7 @@ proc build_control_tree { port } {
     } else {
       [pin_of $buffer 1] connect [dict get $trunk_net [expr {$segment > 0 ? $segment - 1 : $segment + 1}]]
     }
-    set net [odb::dbNet_create $block "${port}_trunk_$side"]
+    set net [odb::dbNet_create $block "${port}_trunk_${side}_net"]
     [pin_of $buffer 0] connect $net
     dict set trunk_net $segment $net
   }
@@ -132,7 +132,7 @@ proc build_control_tree { port } {
       set name "${port}_leaf_$leaf_count"
       set buffer [place_buffer $leaf_master $name [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
       [pin_of $buffer 1] connect [dict get $trunk_net $segment]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [pin_of $buffer 0] connect $net
       foreach load $group {
         [lindex $load 0] connect $net
