@@ -80,3 +80,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_slew_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# TIMING REPAIR ON THE ROUTED WIRES
+# The last setup and hold misses are repaired on the extracted routing, and
+# only the nets that change are routed again, before fill.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN = 5
+export ROUTE_REPAIR_HOLD_MARGIN = 10
+export ROUTE_REPAIR_END_ITERATION = 20

@@ -1,0 +1,91 @@
+# EXTRACTION
+# The routed database is extracted in a session of its own. After
+# extract_parasitics in the same session, the detailed router took every
+# existing wire for a violation (run R3). The platform's rules hold one
+# process corner, so one extraction is read for both corners.
+set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+exec env ROUTE_EXTRACT_ODB=$::env(RESULTS_DIR)/5_2_route.odb ROUTE_EXTRACT_SPEF=$spef \
+  openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] route_extract.tcl] > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# START STATE
+set block [ord::get_db_block]
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# SETUP, FUNCTIONAL MODE
+# Gate cloning and buffer removal stay off, so that only a few nets change.
+# The port budgets count from the mean register arrival, which the SDC
+# measures on the propagated clocks.
+global_route -start_incremental
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_gate_cloning \
+  -skip_buffer_removal -repair_tns 100 -verbose
+
+# HOLD, SCAN AND TEST CONTROLS FREE
+unset ::env(SIGNOFF_MODE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Cells that kept their master and place are locked meanwhile.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start $name] } {
+    lappend changed $inst
+  } elseif { [[$inst getMaster] getName] ne [lindex [dict get $start $name] 0] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start $name] && [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus [lindex [dict get $start $name] 3]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start $name] && [$inst getLocation] ne [lrange [dict get $start $name] 1 2] } {
+    lappend changed $inst
+  }
+}
+utl::info FLW 320 "Route repair: [llength $changed] cells new, resized or moved."
+
+# WIRES OF THE CHANGED NETS
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for { name net } $nets {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 321 "Route repair: [dict size $nets] nets routed again."
+global_route -end_incremental
+if { [dict size $nets] > 0 } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1
+}
