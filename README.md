@@ -13,75 +13,74 @@ four reads finish in every cycle.
 ![Routed top level (run T4): the root and four groups over the strip, under the M8 and M9 mesh](runs/img/dalmatian_lpm_t4_final.png)
 
 **Status: not signed off.** The RTL is frozen (specification, RTL freeze),
-with one change since: each SRAM has its own copies of the command
-registers (run P3). Every level has been through a full layout pass and
-been judged whole by the sign-off command, and all three fail. `make
-signoff` has run twice from a clean checkout. Run S1 (commit 31a08d5)
-signed off both partitions and stopped in the top's global route. Run S2
-(commit 01bcc44, the group restarted from its tree stage at 28817e2)
-carries the clock, copy and slew fixes of this round: the root was routed
-to GDS and signed off whole, the group was still in detailed routing when
-these figures were taken, and the top was not reached. Every miss stands
+with two changes since: each SRAM has its own copies of the command
+registers (run P3), and the group keeps the rebuilt disable bit of every
+tested entry for the ECO (run E3). Every level has been through a full
+layout pass and been judged whole by the sign-off command, and none passes.
+`make signoff` has run three times from a clean checkout. In run S3
+(commit 00165fa) the root's equivalence, RTL check and LVS pass, and its
+setup, hold and one router violation stay open. Its group was
+routed in the same run, and its top was not reached. The top was routed
+on S3's partitions in run T6, with no router violation. Every miss stands
 in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root -24.5 ps (12 endpoints, S2); group -72.7 ps (180 endpoints, S1; -62.0 ps in D1); top -50.6 ps (34 endpoints, T4, on older views) | S2, S1, D1, T4 |
-| Hold | 8 ps uncertainty | root -9.1 ps at SS and -2.4 ps at FF on the update input ports (S2); group +2.1 ps at FF (S1); top -33.3 ps at SS (T4); the top's new tree on S1's views leaves -24.5 ps on 6 endpoints after the global route's repair (T5, estimate) | S2, S1, T4, T5 |
+| Core clock, setup at SS | 833 ps | root -22.7 ps (5 endpoints, S3); group -72.7 ps (180 endpoints, S1; -62.0 ps in D1); top -50.6 ps (34 endpoints, T4, on older views) | S3, S1, D1, T4 |
+| Hold | 8 ps uncertainty | root -10.1 ps at SS and -0.5 ps at FF on the update input ports (S3); group +2.1 ps at FF (S1); top -33.3 ps at SS (T4); the top's new tree on S1's views leaves -24.5 ps on 6 endpoints after the global route's repair (T5, estimate) | S3, S1, T4, T5 |
 | Flat timing across levels | setup and hold met, partition port budgets | func SS setup -180 ps (1,838 endpoints), FF hold -55 ps (196 endpoints), 31 port budgets over | T3, `make flat-sta` |
-| Port skew at port registers | 41.65 ps | root 28.4 ps (S2); group 62.6 ps (S1) | S2, S1 |
-| Register clock pin slew | 60 ps at TT | root 54.3 ps (S2); group 124 ps on 2 scan observation registers (S1); top 101 ps, 25 pins over (T4) | S2, S1, T4, `make clock-report-LEVEL` |
+| Port skew at port registers | 41.65 ps | root 24.8 ps (S3); group 62.6 ps (S1) | S3, S1 |
+| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 124 ps on 2 scan observation registers (S1); top 101 ps, 25 pins over (T4) | S3, S1, T4, `make clock-report-LEVEL` |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
-| SLVT share | at most 35% | root 3.7% (S2), group 7.2% (S1), top 0% (T3) | S2, S1, T3, `make targets-LEVEL` |
-| Starting utilization | group 52%, root 54% | root 54.2% (S2), group 51.9% (S1) | S2, S1, `make targets-LEVEL` |
+| SLVT share | at most 35% | root 3.3% (S3), group 7.2% (S1), top 0% (T3) | S3, S1, T3, `make targets-LEVEL` |
+| Starting utilization | group 52%, root 54% | root 54.2% (S3), group 51.9% (S1) | S3, S1, `make targets-LEVEL` |
 | Outline | frozen: top 223,000 um2, group 37,550 um2, root 31,950 um2 | top 677.376 x 329.130 um (222,945 um2, aspect 2.06); group 129.438 x 290 um; root 110.160 x 290 um (31,946 um2, S2) | T3, S2, `make targets-dalmatian_lpm` |
 | Channels | at most 12 um | 10.1 to 10.4 um | T3, `make targets-dalmatian_lpm` |
 | M7 kept for the chip | a third of the tracks | 9,124 of 10,584 tracks free (86.2%), no wire in the 56 reserved stripes | T4, `make targets-dalmatian_lpm` |
-| Static IR drop | 1.0% per partition, 2.0% top | root 0.27% (S2); group VDD 0.49%, VSS 0.37% (S1); top VDD 2.88%, VSS 2.91% (T4); the top's new grid reads 1.64% and 1.27% on our own estimate, not sign-off's (G1) | S2, S1, T4, G1 |
-| SRAM clock lead | 20 to 35 ps at FF (plan) | root +12.5 to +38.4 ps, 4 of 10 outside (S2); group -71.5 to -10.4 ps (S1), +24.4 to +32.1 ps at the tree stage (S2) | S2, S1, `make clock-report-LEVEL` |
+| Static IR drop | 1.0% per partition, 2.0% top | root VDD 0.26%, VSS 0.28% (S3); group VDD 0.49%, VSS 0.37% (S1); top VDD 2.88%, VSS 2.91% (T4); the top's new grid reads 1.64% and 1.27% on our own estimate, not sign-off's (G1) | S3, S1, T4, G1 |
+| SRAM clock lead | 20 to 35 ps at FF (plan) | root +12.9 to +35.2 ps, 2 of 10 outside (S3); group -71.5 to -10.4 ps (S1), +24.4 to +32.1 ps at the tree stage (S2) | S2, S1, `make clock-report-LEVEL` |
 | Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,293 + 1,293 (S1), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S1, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83%) with the test-mode bypass run | V2 |
-| Cells | about 125,000 | 196,082 standard cells at the end of layout (group 37,337 four times, root 24,011, top 22,723), most of the excess hold and clock buffers; the root now ends at 25,009 with 1,205 hold buffers (S2) | S1, T4, S2 |
-| Routing, DRC, LVS | no router violation, DRC marker or short | root 2 router violations, no DRC marker in the sampled windows, 1 short (S2); group 1 violation, no marker and no short after fifteen rounds (D1); top 3,049 router violations and 203 shorts (T4), 1,153 DRC markers (T3) | S2, D1, T4, T3 |
+| Cells | about 125,000 | 196,082 standard cells at the end of layout (group 37,337 four times, root 24,011, top 22,723), most of the excess hold and clock buffers; the root now ends at 25,001 with 1,200 hold buffers (S3) | S1, T4, S3 |
+| Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group 1 violation, no marker and no short after fifteen rounds (D1); top 3,049 router violations and 203 shorts (T4), 1,153 DRC markers (T3) | S3, D1, T4, T3 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
 the SRAMs rest on typical-only views with a 10% derate and are estimates.
 
 ## Open items
 
-- The root fails equivalence and the RTL check in S2: the scan reorder
-  after the tree moved a slew-repair buffer that fed both the last flop's
-  logic and the scan output. The flow is corrected (8473c00), and no level
-  has been rebuilt with the correction.
-- The group's S2 layout and sign-off, the partitions' views, and the top on
-  them have not run to the end. The top has no sign-off on views of the
-  current partitions.
-- Top clock tree (T5): the partition pins have their own trunk and drivers
-  and are balanced to the views' mean latency on a global route. On S1's
-  views the global route stage takes 19 minutes with 3,098 hold buffers
-  (8,345 and more than 2 h 15 min in S1). The strip's own tree still has
-  leaves of up to 35 sinks and gated branches tens of picoseconds off the
-  register tree, so hold repair still adds thousands of buffers, and a
-  chain of 12 buffers stands ahead of the strip's tree.
-- Setup: root -24.5 ps (S2); the group's -72.7 ps (S1) is not measured
-  again with the copies; the top's update bus (T4) and flat timing (T3).
-- Hold at the root's update ports (S2) and the top's merge and update
-  stations.
-- SRAM clock lead: 4 of the root's 10 macros outside the band (S2).
+- Group routing: the logic column's vertical tracks are used nearly to
+  their number in the middle rows, where the update hold registers gather
+  the read data of all ten macros (run D2). The router needs all 21 rounds
+  and more (S3), and settings alone only move the overflow. Taking the
+  hold registers' gather out of the column changes their specified
+  behaviour in test mode and has not been done.
+- Root: setup -22.7 ps, hold -10.1 ps at the update ports and one router
+  violation (S3). The flow now repairs timing on the extracted routing
+  before fill (run R3: +2.6 ps and +1.7 ps on our own extraction), and no
+  sign-off has run on a repaired database.
+- Top (T6, on an early group view): setup -31.0 ps, hold -29.6 ps, port
+  skew 48.5 ps, clock slew 77.7 ps on 15 pins, 146 pins over the slew
+  limit. The strip tree still starts behind 6 buffers and needs 3,718 hold
+  buffers. The scan-tree naming fault that broke its parasitics, power and
+  IR checks is fixed, and the top has not been rebuilt with it.
+- Flat timing has not run since T3, and the top's DRC and LVS not since T4
+  and T3.
+- SRAM clock lead: 2 of the root's 10 macros outside the band (S3).
 - Static IR drop at the top: the new grid (G1) is not signed off.
-- The top-level mutant check catches 25 of 30 against 26 (V2); the five
+- The top-level mutant check catches 25 of 30 against 26 (V2). The five
   left change no output under any input the interface allows.
-- The disable-bit ECO (run E2): patches, bench runs and the ECO stage are
-  in `eco/` and `mk/eco.mk`, and the group places spares in the entry
-  match region. On S1's group the patch is 168 cells, because synthesis
-  swept the rebuilt bit 63, and it misses setup by 175.7 ps on placement
-  estimates; its detailed routing did not finish.
-- The cell count is well over the estimate, mostly from hold buffers and
-  the SRAM test bypass.
+- The disable-bit ECO: patches, bench runs and the ECO stage are in
+  `eco/` and `mk/eco.mk`, the group places spares in the entry-match
+  region and keeps the rebuilt bit (E3). No group built with the kept bit
+  has been routed, so the ECO has not run on one.
+- The cell count is well over the estimate, mostly from hold buffers, the
+  SRAM test bypass (two gates a bit) and the buffers on the macros' write
+  data (about 8,600 cells of the group's SRAM wrappers, S3).
 
 ## Layout of the repository
 
