@@ -4,12 +4,12 @@ Dalmatian-LPM closure
 Dalmatian-LPM is built as three levels: the root stage partition
 ``lpm_root``, the bucket group partition ``lpm_group``, placed four times,
 and the top level ``dalmatian_lpm``, built on the views of both. Every level
-has been routed to GDS and judged whole by the sign-off command, and all
-three fail. ``make signoff`` has run twice from a clean checkout. Run S1
-signed off both partitions and stopped in the global route of the top. Run
-S2 routed and signed off the root, and the group was still in detailed
-routing when its record was written. Flat timing across the levels has run
-once, in run T3.
+has been routed to GDS and judged whole by the sign-off command, and none
+passes. ``make signoff`` has run three times from a clean checkout. Run S1
+signed off both partitions and stopped in the global route of the top. Runs
+S2 and S3 routed and signed off the root, and their group was in detailed
+routing for most of the run. The top was routed on S3's partitions in run
+T6. Flat timing across the levels has run once, in run T3.
 
 Setup slack is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
 uncertainty, and hold slack at the corner named. Figures on paths through the
@@ -89,51 +89,55 @@ not traced.
      - Value
      - Run
    * - Setup at SS
-     - -24.5 ps on 12 of 5,923 endpoints
-     - S2
+     - -22.7 ps on 5 of 5,923 endpoints, a command copy into
+       ``rdb_data[55]``
+     - S3
    * - Hold
-     - -9.1 ps at SS on 20 endpoints, -2.4 ps at FF on 2
-     - S2
+     - -10.1 ps at SS on 12 endpoints, -0.5 ps at FF on 1, the ``upd_data``
+       ports
+     - S3
    * - Port skew (41.65 ps)
-     - 28.4 ps
-     - S2
+     - 24.8 ps
+     - S3
    * - Register clock slew at TT (60 ps)
-     - 54.3 ps
-     - S2
+     - 58.8 ps
+     - S3
    * - SRAM clock lead at FF (plan 20 to 35 ps)
-     - +12.5 to +38.4 ps, 4 of 10 outside
-     - S2
+     - +12.9 to +35.2 ps, 2 of 10 outside
+     - S3
    * - Signal pins over 320 ps
      - none
-     - S2
+     - S3
    * - Router violations, DRC markers (sampled), LVS shorts
-     - 2, 0, 1
-     - S2
+     - 1, 0, 0
+     - S3
    * - Static drop (1.0%)
-     - 0.27%
-     - S2
-   * - Placed cells, starting utilization, SLVT share
-     - 25,009, 54.2%, 3.7%
-     - S2
+     - VDD 0.26%, VSS 0.28%
+     - S3
+   * - Standard cells, starting utilization, SLVT share
+     - 25,001, 54.2%, 3.3%
+     - S3
    * - Hold buffers
-     - 1,205
-     - S2
+     - 1,200
+     - S3
    * - Scan shift simulation
-     - PASS, 2,275 flops
-     - S2
+     - PASS
+     - S3
    * - Equivalence and RTL check
-     - FAIL
-     - S2
+     - PASS
+     - S3
    * - Verdict
-     - FAIL, 20 checks pass
-     - S2
+     - FAIL on three pending rows that no longer fail (removed since), 24
+       checks pass, setup, hold and routing open
+     - S3
 
-The root was signed off whole on the S2 database, and that database carries
-the scan reorder fault. No root database of the current flow has been built
-or signed off, and no views were written from S2. Open are the rebuild
-with 8473c00 and its equivalence check, setup (-24.5 ps), hold at the update
-ports, the SRAM lead of 4 macros, the last 2 router violations and the
-short, and the unpartnered registers of the RTL check.
+S3 rebuilt the root with the scan reorder fix, and equivalence, the RTL
+check and LVS pass. Run R3 repaired setup and hold on a copy of S3's routed
+database with the extracted parasitics and routed the changed nets again
+(+2.6 ps setup, +1.7 ps hold on our own extraction, 1 router violation).
+The flow now does that before fill, and no sign-off has run on a repaired
+root. Open are setup, hold, the last router violation (an M2 spacing at a
+macro pin) and the SRAM lead of 2 macros.
 
 lpm_group
 ---------
@@ -398,14 +402,36 @@ output under any input that the interface allows.
      - FAIL, 15 checks pass
      - T4
 
-The top has never been signed off on views of the current partitions, nor
-with the current flow. Its last sign-off (T4) stands on R1's views, and the
-trunk of T5, the test-control trunk of E1 and the grid of G1 have not been
-routed. Open are setup on the update bus, hold at the merge and update
-stations, the thousands of hold buffers that the strip's tree still needs
-(leaves of up to 35 sinks, gated branches tens of picoseconds off), the
-chain of 12 buffers ahead of the strip's tree, the drop at sign-off,
-routing, DRC and LVS, and the mutant bar.
+Run T6 built the top with the current flow on S3's root and an early view
+of S3's group (from its global route), routed it to no violation in six
+rounds, and ran part of the sign-off on it:
+
+.. list-table:: ``dalmatian_lpm``, run T6, in part
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS
+     - -31.0 ps on 14 endpoints, ``u_group1``'s merge station into the
+       result merge
+   * - Hold at FF
+     - -29.6 ps on 39 endpoints, the update engine into ``u_group1``'s
+       update station
+   * - Port skew, register clock slew at TT
+     - 48.5 ps on 2 port registers, 77.7 ps on 15 pins
+   * - Signal pins over 320 ps at SS
+     - 146, worst 405 ps
+   * - Router violations
+     - 0
+   * - Hold buffers
+     - 3,718
+
+Its parasitics, power and IR-drop checks failed on a naming fault of the
+test-control trees, which is fixed. The top has no full sign-off on views
+of the current partitions. Open are setup and hold at ``u_group1``'s
+stations, port skew and clock slew at the update stations, the hold buffers
+and the 6 buffers ahead of the strip's tree, the drop at sign-off, DRC and
+LVS, and the mutant bar.
 
 Flat timing
 -----------
