@@ -104,7 +104,9 @@ The power and IR-drop checks stopped on the netlist::
 
 The nets now end in ``_net``, as the clock scripts' nets do. The placement
 step run again with the change (``do-3_4_place_resized`` on T6's global
-placement) leaves no net named like an instance. The top has not been
-routed or signed off with it.
+placement) leaves no net named like an instance. In a copy of T6's final
+database with the 162 nets renamed so, the parasitics check passes (3 of 3
+corners), and power and IR drop get past the netlist and stop on the
+group's missing GDS. The top has not been routed with the change.
 
 Not run: DRC, LVS, the function and logic checks, and the own checks.
