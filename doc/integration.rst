@@ -293,9 +293,10 @@ channels and three pairs over each partition (run G1).
      - 0.096 um
      - G1
 
-The top has not been routed on the current grid, so the free-track check
-(``make targets-dalmatian_lpm``), which needs a routed top, has not been
-run on it.
+On the top routed with the current grid (run T6), the free-track check
+(``make targets-dalmatian_lpm``) finds 6,750 of 10,584 M7 tracks free
+(63.8%), 3,768 blocked by supply shapes and 134 by signal wires, and no M7
+shape inside the 56 reserved stripes.
 
 Supplies and IR drop
 --------------------

@@ -109,4 +109,10 @@ database with the 162 nets renamed so, the parasitics check passes (3 of 3
 corners), and power and IR drop get past the netlist and stop on the
 group's missing GDS. The top has not been routed with the change.
 
-Not run: DRC, LVS, the function and logic checks, and the own checks.
+The own target check (``make targets-dalmatian_lpm``) passes on T6's final
+database: 6,750 of 10,584 M7 tracks free (63.8%), none of its M7 shapes in
+the 56 reserved stripes, channels of 10.098 to 10.368 um, no pin on a wrong
+edge, no SLVT cell.
+
+Not run: DRC, LVS, the function and logic checks, scan shift and the clock
+report.
