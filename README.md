@@ -38,8 +38,8 @@ in `signoff/pending` with its figure.
 | SLVT share | at most 35% | root 3.3% (S3), group 7.2% (S1), top 0% (T3) | S3, S1, T3, `make targets-LEVEL` |
 | Starting utilization | group 52%, root 54% | root 54.2% (S3), group 51.9% (S1) | S3, S1, `make targets-LEVEL` |
 | Outline | frozen: top 223,000 um2, group 37,550 um2, root 31,950 um2 | top 677.376 x 329.130 um (222,945 um2, aspect 2.06); group 129.438 x 290 um; root 110.160 x 290 um (31,946 um2, S2) | T3, S2, `make targets-dalmatian_lpm` |
-| Channels | at most 12 um | 10.1 to 10.4 um | T3, `make targets-dalmatian_lpm` |
-| M7 kept for the chip | a third of the tracks | 9,124 of 10,584 tracks free (86.2%), no wire in the 56 reserved stripes | T4, `make targets-dalmatian_lpm` |
+| Channels | at most 12 um | 10.098 to 10.368 um | T6, `make targets-dalmatian_lpm` |
+| M7 kept for the chip | a third of the tracks | 6,750 of 10,584 tracks free (63.8%) with the current grid, no M7 shape in the 56 reserved stripes | T6, `make targets-dalmatian_lpm` |
 | Static IR drop | 1.0% per partition, 2.0% top | root VDD 0.26%, VSS 0.28% (S3); group VDD 0.49%, VSS 0.37% (S1); top VDD 2.88%, VSS 2.91% (T4); the top's new grid reads 1.64% and 1.27% on our own estimate, not sign-off's (G1) | S3, S1, T4, G1 |
 | SRAM clock lead | 20 to 35 ps at FF (plan) | root +12.9 to +35.2 ps, 2 of 10 outside (S3); group -71.5 to -10.4 ps (S1), +24.4 to +32.1 ps at the tree stage (S2) | S2, S1, `make clock-report-LEVEL` |
 | Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,293 + 1,293 (S1), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S1, T4, `make scan-shift-LEVEL` |
