@@ -28,11 +28,11 @@ in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root -22.7 ps (5 endpoints, S3); group -72.7 ps (180 endpoints, S1; -62.0 ps in D1); top -50.6 ps (34 endpoints, T4, on older views) | S3, S1, D1, T4 |
-| Hold | 8 ps uncertainty | root -10.1 ps at SS and -0.5 ps at FF on the update input ports (S3); group +2.1 ps at FF (S1); top -33.3 ps at SS (T4); the top's new tree on S1's views leaves -24.5 ps on 6 endpoints after the global route's repair (T5, estimate) | S3, S1, T4, T5 |
+| Core clock, setup at SS | 833 ps | root -22.7 ps (5 endpoints, S3); group -72.7 ps (180 endpoints, S1; -62.0 ps in D1); top -31.0 ps (14 endpoints, T6, on an early group view) | S3, S1, D1, T6 |
+| Hold | 8 ps uncertainty | root -10.1 ps at SS and -0.5 ps at FF on the update input ports (S3); group +2.1 ps at FF (S1); top -29.6 ps at FF on 39 endpoints (T6, on an early group view); the top's new tree on S1's views leaves -24.5 ps on 6 endpoints after the global route's repair (T5, estimate) | S3, S1, T6, T5 |
 | Flat timing across levels | setup and hold met, partition port budgets | func SS setup -180 ps (1,838 endpoints), FF hold -55 ps (196 endpoints), 31 port budgets over | T3, `make flat-sta` |
 | Port skew at port registers | 41.65 ps | root 24.8 ps (S3); group 62.6 ps (S1) | S3, S1 |
-| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 124 ps on 2 scan observation registers (S1); top 101 ps, 25 pins over (T4) | S3, S1, T4, `make clock-report-LEVEL` |
+| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 124 ps on 2 scan observation registers (S1); top 77.7 ps, 15 pins over (T6) | S3, S1, T6, `make clock-report-LEVEL` |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
 | SLVT share | at most 35% | root 3.3% (S3), group 7.2% (S1), top 0% (T3) | S3, S1, T3, `make targets-LEVEL` |
@@ -46,7 +46,7 @@ in `signoff/pending` with its figure.
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83%) with the test-mode bypass run | V2 |
 | Cells | about 125,000 | 196,082 standard cells at the end of layout (group 37,337 four times, root 24,011, top 22,723), most of the excess hold and clock buffers; the root now ends at 25,001 with 1,200 hold buffers (S3) | S1, T4, S3 |
-| Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group 1 violation, no marker and no short after fifteen rounds (D1); top 3,049 router violations and 203 shorts (T4), 1,153 DRC markers (T3) | S3, D1, T4, T3 |
+| Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group 1 violation, no marker and no short after fifteen rounds (D1); top no router violation after six rounds (T6), 203 shorts at T4 and 1,153 DRC markers at T3, not run since | S3, D1, T6, T4, T3 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
 the SRAMs rest on typical-only views with a 10% derate and are estimates.
