@@ -335,13 +335,13 @@ without taps and macros.
      - `Disable bit kept for the ECO <e3_disable_bit_kept.rst>`_
    * - R3
      - ``lpm_root``
-     - timing repair on S3's routed root and routing again, third attempt
-     - +2.6 (own extraction)
+     - the flow's repair stage on S3's routed root, GDS and sign-off
+     - +3.5
      - 0
-     - +1.7 (own extraction)
-     - 
-     - 1 router (first attempts 1,570,961, then a crash)
-     - 
+     - +2.7 (FF)
+     - 0
+     - 1 router, 0 DRC, 0 shorts (first attempts 1,570,961, then a crash)
+     - 25,061
      - `Timing repair on the routed root <r3_route_repair.rst>`_
    * - T6
      - ``dalmatian_lpm``, on S3's root and S3's group at global route

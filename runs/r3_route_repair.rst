@@ -80,5 +80,43 @@ Fix
 The flow now runs the repair before fill (``route_repair.tcl`` as
 ``PRE_FILLCELL_TCL`` of both partitions, with ``route_extract.tcl`` as the
 extraction session it starts). Its margins are 5 ps for setup and 10 ps for
-hold, and its detailed routing has the same 21-round bound. The sign-off
-command has not been run on a repaired database.
+hold, and its detailed routing has the same 21-round bound.
+
+The stage was then run as the flow runs it (``do-5_3_fillcell`` on a copy
+of S3's ``5_2_route.odb``, 4 threads, 33 minutes), followed by the flow's
+finish and stream, and the whole sign-off (``signoff run
+signoff/lpm_root.toml -j 4``, not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lpm_root``
+     - S3
+     - S3 repaired by the flow's stage
+   * - Setup at SS, TT, FF
+     - -22.7, +113.8, +165.8 ps
+     - +3.5, +113.8, +165.7 ps
+   * - Hold at SS, TT, FF
+     - -10.1, -1.7, -0.5 ps
+     - +4.6, +10.6, +2.7 ps
+   * - Port skew, register clock slew at TT
+     - 24.8 ps, 58.8 ps
+     - 24.6 ps, 58.9 ps
+   * - Router violations
+     - 1
+     - 1, the same M2 spacing at ``g_macro[8]``'s pin (router 545 / 85 /
+       68 / 17 / 17 / 1 ... over 16 rounds)
+   * - Placed cells
+     - 25,001
+     - 25,061
+   * - Verdict
+     - FAIL, 24 passed
+     - FAIL, 26 passed: slack only on its pending rows, which no longer
+       fail and are removed; record, since runs/signoff.csv holds S2's
+       figures; routing open
+
+Setup and hold now pass at every corner in both modes, and equivalence,
+the RTL check, LVS, DRC in the sampled windows, the gate-level bench and
+the mutants pass on the repaired database. The last miss is the router
+violation. ``make handoff-lpm_root`` built all 16 views from this
+database.
