@@ -353,3 +353,13 @@ without taps and macros.
      - 0 router
      - 25,165 (global route)
      - `The top on S3's partitions <t6_top_on_current_views.rst>`_
+   * - S3
+     - ``lpm_group``
+     - make signoff, detailed routing under way
+     - 
+     - 
+     - 
+     - 0
+     - 1,195 router after 18 rounds (398 after 17)
+     - 33,910 (global route)
+     - `make signoff with the scan reorder fix <s3_make_signoff.rst>`_

@@ -80,3 +80,29 @@ The mean register latency that the root's views state, from the routed
 database with its SPEF, is 183.8 ps at FF, 212.0 ps at TT and 261.0 ps at SS
 (``make abstracts`` in run T6's work tree). At the tree stage of run C3 it
 was 111.4, 137.1 and 182.9 ps.
+
+Group
+-----
+
+Up to global routing the group is S2's again, stage for stage: the tree
+stage gives the same SRAM lead (+24.4 to +32.1 ps at FF) and the same 1,391
+hold buffers, and the first round of detailed routing the same 34,668
+violations. The router then went::
+
+    34,668 / 18,451 / 18,309 / 7,304 / 5,240 / 4,205 / 3,503 / 3,329 / 2,886 /
+    2,370 / 1,395 / 1,149 / 680 / 536 / 489 / 432 / 398 / 1,195
+
+over its first 18 rounds. From round 10 on, a round took 13 to 17 minutes
+on about 1.2 of its 7 threads, since the violations lie in one corner of
+the logic column (run D2). The group was still in detailed routing when
+this record was written, so it has no sign-off, no views and no cell count
+of its final layout in S3, and the top was not reached. At global routing
+the group had 33,910 cells: 20,687 logic, 8,580 in the SRAM wrappers, 3,426
+taps and other physical cells, 2,634 flops, 1,432 hold buffers, 291 clock
+cells and 286 spares. The wrappers' share is 2,574 AND2 and 2,560 AO21 of
+the test bypass (two gates a bit) and about 3,100 buffers that placement
+repair put on the macros' write-data nets.
+
+Not run in S3: the group's sign-off, the partitions' views, the top, flat
+timing, the four-state check and the own checks of the group and the top.
+The top was built and routed on S3's partitions by hand in run T6.
