@@ -120,3 +120,7 @@ the RTL check, LVS, DRC in the sampled windows, the gate-level bench and
 the mutants pass on the repaired database. The last miss is the router
 violation. ``make handoff-lpm_root`` built all 16 views from this
 database.
+
+.. figure:: img/lpm_root_r3_final.png
+
+   The repaired root, routed, with the macro columns at the sides.

@@ -64,6 +64,11 @@ Results
 The strip that held most of T4's violations (x 360 to 510 um) now routes:
 the detailed router reached no violation in six rounds and 35 minutes.
 
+.. figure:: img/dalmatian_lpm_t6_final.png
+
+   T6 routed: the five partitions over the strip, whose wires carry the
+   request, result and update buses.
+
 Sign-off, in part
 -----------------
 
