@@ -123,4 +123,4 @@ database.
 
 .. figure:: img/lpm_root_r3_final.png
 
-   The repaired root, routed, with the macro columns at the sides.
+   The repaired root, routed.
