@@ -10,7 +10,7 @@ partition (`lpm_group`, 10 SRAMs of 64x256 each). Every bank is read
 through a coded array of four data banks and six XOR sum banks, so any
 four reads finish in every cycle.
 
-![Routed top level (run T4): the root and four groups over the strip, under the M8 and M9 mesh](runs/img/dalmatian_lpm_t4_final.png)
+![Routed top level (run T6): the root and four groups over the strip that carries the top's logic](runs/img/dalmatian_lpm_t6_final.png)
 
 **Status: not signed off.** The RTL is frozen (specification, RTL freeze),
 with two changes since: each SRAM has its own copies of the command
