@@ -80,7 +80,7 @@ Fix
 The flow now runs the repair before fill (``route_repair.tcl`` as
 ``PRE_FILLCELL_TCL`` of both partitions, with ``route_extract.tcl`` as the
 extraction session it starts). Its margins are 5 ps for setup and 10 ps for
-hold, and its detailed routing has the same 21-round bound.
+hold, and its detailed routing stops after eight rounds.
 
 The stage was then run as the flow runs it (``do-5_3_fillcell`` on a copy
 of S3's ``5_2_route.odb``, 4 threads, 33 minutes), followed by the flow's
