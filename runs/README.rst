@@ -360,6 +360,6 @@ without taps and macros.
      - 
      - 
      - 0
-     - 1,195 router after 18 rounds (398 after 17)
+     - 448 router after 20 rounds (398 after 17)
      - 33,910 (global route)
      - `make signoff with the scan reorder fix <s3_make_signoff.rst>`_

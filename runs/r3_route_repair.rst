@@ -118,7 +118,11 @@ signoff/lpm_root.toml -j 4``, not recorded):
 Setup and hold now pass at every corner in both modes, and equivalence,
 the RTL check, LVS, DRC in the sampled windows, the gate-level bench and
 the mutants pass on the repaired database. The last miss is the router
-violation. ``make handoff-lpm_root`` built all 16 views from this
+violation. With that net's wires destroyed in the repaired database and
+four more rounds of detailed routing (58 / 25 / 25 / 1), the violation came
+back as the same M2 spacing between the net and its macro, 1 um further
+north (92.33, 128.02 um), so it lies in the access to that macro pin and
+not in the route chosen. ``make handoff-lpm_root`` built all 16 views from this
 database.
 
 .. figure:: img/lpm_root_r3_final.png

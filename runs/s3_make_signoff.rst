@@ -90,9 +90,9 @@ hold buffers, and the first round of detailed routing the same 34,668
 violations. The router then went::
 
     34,668 / 18,451 / 18,309 / 7,304 / 5,240 / 4,205 / 3,503 / 3,329 / 2,886 /
-    2,370 / 1,395 / 1,149 / 680 / 536 / 489 / 432 / 398 / 1,195
+    2,370 / 1,395 / 1,149 / 680 / 536 / 489 / 432 / 398 / 1,195 / 523 / 448
 
-over its first 18 rounds. From round 10 on, a round took 13 to 17 minutes
+over its first 20 rounds. From round 10 on, a round took 13 to 17 minutes
 on about 1.2 of its 7 threads, since the violations lie in one corner of
 the logic column (run D2). The group was still in detailed routing when
 this record was written, so it has no sign-off, no views and no cell count
