@@ -4,6 +4,7 @@ module lpm_coded_array
 #(
   parameter  int ROW_BITS  = BUCKET_BITS,
   parameter  int ROWS      = BUCKET_ROWS,
+  parameter  int STORED_BITS = ROW_BITS,                  // low row bits kept, the rest written as 0
   localparam int ADDR_BITS = $clog2(ROWS)
 ) (
   input  logic                         clk,
@@ -71,11 +72,12 @@ module lpm_coded_array
   logic [ADDR_BITS-1:0] address [MACROS];
   logic [ROW_BITS-1:0]  write_data [MACROS];
   logic [ROW_BITS-1:0]  macro_data [MACROS];
+  logic [STORED_BITS-1:0] stored_data [MACROS];
 
   logic                 hold_enable;
   logic                 hold_clk;
-  logic [ROW_BITS-1:0]  hold_row;
-  logic [ROW_BITS-1:0]  hold_sum [BANKS-1];
+  logic [STORED_BITS-1:0] hold_row;
+  logic [STORED_BITS-1:0] hold_sum [BANKS-1];
 
   // COMMAND SLOTS
   assign slot       = slot_reserved & ~clear;
@@ -159,16 +161,22 @@ module lpm_coded_array
 
   // MACROS
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
-    logic [ROW_BITS-1:0] write_mask;
-    logic [ROW_BITS-1:0] keep_mask;
+    logic [STORED_BITS-1:0] write_mask;
+    logic [STORED_BITS-1:0] keep_mask;
+    logic [STORED_BITS-1:0] stored_write;
 
     // Each macro forms its own write data from its own copies. Every term
     // is gated by the clear, so a clear writes zeros to all ten macros.
-    assign write_mask = macro_mask[m] & ~{ROW_BITS{macro_clear[m]}};
-    assign keep_mask  = ~macro_mask[m] & ~{ROW_BITS{macro_clear[m]}};
+    assign write_mask = macro_mask[m][STORED_BITS-1:0] & ~{STORED_BITS{macro_clear[m]}};
+    assign keep_mask  = ~macro_mask[m][STORED_BITS-1:0] & ~{STORED_BITS{macro_clear[m]}};
+
+    // Bits above the stored ones are always written as zero, and their read
+    // data is never used, so they carry no hold register, gather or bypass.
+    assign write_data[m]  = ROW_BITS'(stored_write);
+    assign stored_data[m] = macro_data[m][STORED_BITS-1:0];
 
     if (m < BANKS) begin : g_data
-      assign write_data[m] = (write_mask & command_data) | (keep_mask & hold_row);
+      assign stored_write = (write_mask & command_data[STORED_BITS-1:0]) | (keep_mask & hold_row);
     end else begin : g_sum
       localparam int LOW  = sum_low(m - BANKS);
       localparam int HIGH = sum_high(m - BANKS);
@@ -178,9 +186,9 @@ module lpm_coded_array
 
       assign low_select    = (macro_bank[m] == 2'(LOW)) & ~macro_clear[m];
       assign high_select   = (macro_bank[m] == 2'(HIGH)) & ~macro_clear[m];
-      assign write_data[m] = (({ROW_BITS{low_select}} & hold_sum[HIGH - 1]) |
-                              ({ROW_BITS{high_select}} & hold_sum[LOW])) ^
-                             (write_mask & (hold_row ^ command_data));
+      assign stored_write = (({STORED_BITS{low_select}} & hold_sum[HIGH - 1]) |
+                             ({STORED_BITS{high_select}} & hold_sum[LOW])) ^
+                            (write_mask & (hold_row ^ command_data[STORED_BITS-1:0]));
     end
 
     if (ROW_BITS == BUCKET_BITS && ROWS == BUCKET_ROWS) begin : g_bucket
@@ -216,26 +224,28 @@ module lpm_coded_array
 
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      logic [ROW_BITS-1:0] data_part;
-      logic [ROW_BITS-1:0] sum_part;
+      logic [STORED_BITS-1:0] data_part;
+      logic [STORED_BITS-1:0] sum_part;
       data_part = '0;
       sum_part  = '0;
       for (int b = 0; b < BANKS; b++) begin
-        data_part = data_part | ({ROW_BITS{data_select_q[p*BANKS + b]}} & macro_data[b]);
+        data_part = data_part | ({STORED_BITS{data_select_q[p*BANKS + b]}} & stored_data[b]);
       end
       for (int j = 0; j < SUM_BANKS; j++) begin
-        sum_part = sum_part | ({ROW_BITS{sum_select_q[p*SUM_BANKS + j]}} & macro_data[BANKS + j]);
+        sum_part = sum_part | ({STORED_BITS{sum_select_q[p*SUM_BANKS + j]}} & stored_data[BANKS + j]);
       end
-      read_data[p*ROW_BITS +: ROW_BITS] = data_part ^ sum_part;
+      read_data[p*ROW_BITS +: ROW_BITS] = ROW_BITS'(data_part ^ sum_part);
     end
   end
 
   // HOLD REGISTERS
   always_comb begin
-    command_row_data = '0;
+    logic [STORED_BITS-1:0] row_data;
+    row_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      command_row_data = command_row_data | ({ROW_BITS{command_macro[b]}} & macro_data[b]);
+      row_data = row_data | ({STORED_BITS{command_macro[b]}} & stored_data[b]);
     end
+    command_row_data = ROW_BITS'(row_data);
   end
 
   assign hold_enable = (state == READ_DATA) & command_write;
@@ -251,15 +261,15 @@ module lpm_coded_array
   // so sum S_ab fills slot b-1 for bank a and slot a for bank b. Each sum's
   // read data is selected by that macro's own copy of the bank.
   always_ff @(posedge hold_clk) begin
-    hold_row <= command_row_data;
+    hold_row <= command_row_data[STORED_BITS-1:0];
     for (int i = 0; i < BANKS - 1; i++) begin
-      logic [ROW_BITS-1:0] sum_row;
+      logic [STORED_BITS-1:0] sum_row;
       sum_row = '0;
       for (int j = 0; j < SUM_BANKS; j++) begin
         logic pick;
         pick    = (macro_bank[BANKS + j] == 2'(sum_low(j)) && i == sum_high(j) - 1) ||
                   (macro_bank[BANKS + j] == 2'(sum_high(j)) && i == sum_low(j));
-        sum_row = sum_row | ({ROW_BITS{pick}} & macro_data[BANKS + j]);
+        sum_row = sum_row | ({STORED_BITS{pick}} & stored_data[BANKS + j]);
       end
       hold_sum[i] <= sum_row;
     end

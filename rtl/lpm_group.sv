@@ -202,8 +202,9 @@ module lpm_group
 
   // CODED BUCKET ARRAY
   lpm_coded_array #(
-    .ROW_BITS(BUCKET_BITS),
-    .ROWS    (BUCKET_ROWS)
+    .ROW_BITS   (BUCKET_BITS),
+    .ROWS       (BUCKET_ROWS),
+    .STORED_BITS(ENTRIES_PER_BUCKET * ENTRY_BITS)
   ) u_array (
     .clk               (clk),
     .rst_n             (rst_n),
