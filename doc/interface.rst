@@ -207,8 +207,9 @@ For a key K:
 6. Otherwise the result is a miss: hit 0, next hop 0, length 0.
 
 ``ENTRIES_PER_BUCKET`` is 3 in this release, so the table holds up to 3,072
-routes in its buckets. Entry 3 can still be written and read over AHB-Lite,
-but lookups ignore it. ``ID[3:0]`` gives the value.
+routes in its buckets. Entry 3 is not stored. A write to it completes like
+any other write and changes no bucket, and a read of it returns zero.
+``ID[3:0]`` gives the value.
 
 Software keeps ``BASE`` plus the number of set ``BITMAP`` bits at or below
 1,024 for every node, and expands prefixes of 11 to 16 bits into every child

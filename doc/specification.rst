@@ -86,6 +86,14 @@ and in each of the four groups, with equal and with different rows.
 A bucket index i selects group i[1:0], so consecutive buckets of a node
 spread over the four groups.
 
+A group stores only the entries that lookups test, bits 191:0 of each row at
+three entries. Its macros' bits 255:192 are always written as zero and their
+read data are not used, so the update path has no hold register, gather or
+bypass for them. The logic column between the macro stacks carries every
+macro's read data to the rebuild and to the hold registers, and the write
+data back, and its vertical tracks were nearly full with the fourth entry
+stored (run D2).
+
 SRAM wrappers
 ~~~~~~~~~~~~~
 
@@ -202,9 +210,9 @@ edge changes both by the same row change. Until the first of those edges, the
 hold row is the command's row as it was before the write and the command
 data are the write's. A lookup in the first test-mode cycle after a write
 thus reads the row as written when read directly, and the row as it was
-before through a sum without the command's bank. In a group, after a write
-to entry 3, which lookups do not read, all three reads stay the same through
-any number of test-mode edges.
+before through a sum without the command's bank. In a group, a write to
+entry 3 changes no stored bit, so its row change is zero and all three reads
+stay the same through any number of test-mode edges.
 
 The lookup's result is the lookup rule applied to the row that it read. A
 group tests entries 0 to 2 of that row with the best match of the node that
