@@ -12,6 +12,11 @@ The top's clock plan changed after run S1 (specification, Clocks and scan)
 and was reviewed in the same way, by a reviewer given only the requirements
 and the changed plan, with nothing run. Rows K1 to K8 hold the result.
 
+After run D2 the group stopped storing entry 3, which lookups do not test
+(specification, Coded banks). That change was reviewed in the same way, with
+nothing run, and rows B1 to B4 hold the result. The review found no serious
+fault.
+
 The review also recomputed, and found to close: the greedy four-read schedule
 over all 256 bank patterns (at most 7 of 10 macros busy), the areas and the
 outline (628 x 319 um, aspect 1.97), the strip's wiring (about 537 east-west
@@ -213,3 +218,33 @@ ceilings.
      - minor
      - The driver stands four rows below its pin, a few microns away.
      - Floorplan check.
+   * - B1
+     - With entry 3 no longer stored, the frozen group outline holds about
+       250 um2 less logic, and its starting utilization may fall more than
+       one point below the 52% target.
+     - minor
+     - The outline stays frozen, and the starting utilization is measured
+       again on the new netlist.
+     - Target check (``make targets-lpm_group``) on the next group layout.
+   * - B2
+     - The RTL freeze table did not list the change, although software can
+       see it (a read of entry 3 used to return what was written).
+     - minor
+     - The table lists it with its reason.
+     - None, a document change.
+   * - B3
+     - Cell counts measured with entry 3 stored were still quoted as the
+       group's (run P2, about 590 cells a macro for the bypass).
+     - minor
+     - The figures name their runs, and the next group layout gives new
+       counts.
+     - Next group layout.
+   * - B4
+     - The lookup rule said entry 3 is not stored, while the entry table,
+       the commands table and the ECO's read-back rule still described four
+       stored entries.
+     - minor
+     - The interface's lookup rule, commands table and ECO section and the
+       specification's write-data table and read-back rule name the
+       exception.
+     - Bench: entry 3 written and read back as zero.

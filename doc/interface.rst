@@ -131,8 +131,10 @@ request order. All other result ports of a pipe are 0 in every cycle in which
 Lookup rule
 -----------
 
-The table has two levels: 1,024 root nodes of 128 bits, and 1,024 buckets, each
-a row of four 64-bit entries. Entries are numbered 0 to 3 within a bucket.
+The table has two levels: 1,024 root nodes of 128 bits, and 1,024 buckets of
+``ENTRIES_PER_BUCKET`` stored entries of 64 bits. Entries are addressed 0 to 3
+within a bucket, and entries at or above ``ENTRIES_PER_BUCKET`` are not
+stored.
 
 Root node format
 ~~~~~~~~~~~~~~~~
@@ -229,7 +231,7 @@ with one command, and the lookup rule picks the longest of the bucket's
 other matching entries, else the node's best match, else a miss. A lookup that meets
 the write sees the entry enabled or disabled, whole, as in the table under
 Where requests meet. An entry read returns bit 63 as stored, in
-``RDATA1[31]``. A disabled entry keeps its place in the bucket until it is
+``RDATA1[31]`` (0 for entry 3, which is not stored). A disabled entry keeps its place in the bucket until it is
 written again.
 
 AHB-Lite port
@@ -379,7 +381,8 @@ Commands
      - ``RDATA1:RDATA0`` := entry ``WORD`` of bucket ``INDEX``.
    * - 0
      - 1
-     - Entry ``WORD`` of bucket ``INDEX`` := ``CMD_DATA1:CMD_DATA0``.
+     - Entry ``WORD`` of bucket ``INDEX`` := ``CMD_DATA1:CMD_DATA0``, no
+       effect for an entry that is not stored.
    * - 1
      - 0
      - ``RDATA1:RDATA0`` := bits 63:0 of node ``INDEX`` when ``WORD[0]`` is 0,

@@ -107,8 +107,9 @@ Scan cannot reach logic that ends at a macro input or starts at a macro
 output. The wrapper therefore has a test bypass: scan flops capture the
 address, chip enable and write enable that the schedule logic drives, and in
 test mode the wrapper's read data is its write-data input instead of the
-macro's output. The write data come from scan flops (the update hold
-registers), so the rebuild multiplexers and XORs can be set and observed.
+macro's output. The stored bits of the write data come from scan flops (the
+update hold registers), so the rebuild multiplexers and XORs can be set and
+observed.
 The bypass multiplexer adds one gate to the read path.
 
 Command copies
@@ -170,7 +171,8 @@ hold registers, with c the command's bank:
      - Write data
    * - Every data macro
      - The new row: the hold row with the command's entry replaced by the
-       command data in a group, the command data in the root.
+       command data in a group (entries 0 to 2 only), the command data in the
+       root.
    * - Sum of bank c and bank y
      - The held sum of c and y, XOR the row change.
    * - The other three sums
@@ -585,7 +587,8 @@ No lookup runs in either slot, so no lookup sees a sum that disagrees with
 its data, and a lookup sees the old row or the new one whole.
 
 ``rdb_valid`` pulses for one cycle when a command is done: after the read
-slot for a read, with the addressed 64 bits in ``rdb_data``, and at the write
+slot for a read, with the addressed 64 bits in ``rdb_data`` (0 for entry 3 in a
+group), and at the write
 slot for a write, with ``rdb_data`` at 0. ``rdb_data`` is 0 whenever
 ``rdb_valid`` is low, so the top ORs the five partitions' read-back buses.
 
@@ -958,6 +961,13 @@ given in its commit. These changes were made after the freeze:
        at the partition's foot into the write data of the far macros
        (worst ``clear`` into ``g_macro[7]``), and the root by 65.9 ps from
        ``command_bank[0]`` into the address of ``g_macro[3]``.
+   * - A group stores only the entries that lookups test (bits 191:0 of
+       each row). A write to entry 3 changes nothing and a read returns zero
+       (Coded banks, above).
+     - Run D2: the group's logic column carries the macros' read data to
+       the rebuild and to the hold registers and the write data back, and
+       its vertical tracks were nearly full in the middle rows. The
+       detailed router of run S3 ended at 448 violations after 21 rounds.
    * - The group keeps the rebuilt bit 63 of every tested entry as a net
        without loads (``entry_disable_rebuilt``, 12 bits), held through dead
        logic removal by the floorplan hook
@@ -1024,7 +1034,7 @@ Behaviour with the ECO:
   entry was shorter than that. A lookup whose match was another entry
   returns what it returned before.
 * AHB-Lite reads return the stored bit like the rest of the entry, so bit 63
-  reads back in ``RDATA1[31]`` as written. Read-back takes the data bank's
+  of entries 0 to 2 reads back in ``RDATA1[31]`` as written. Read-back takes the data bank's
   row, as before.
 * A disabled entry keeps its position. It still fills one of the three
   entries that lookups test, takes no part in the tie rule, and is used
