@@ -89,3 +89,20 @@ for { set column 0 } { $column < $column_count } { incr column } {
 }
 puts [format "Macro placement: %d columns, logic columns %.2f um between macros, %.2f um of rows" \
   $column_count $logic_width [expr {$logic_width - 2 * $halo_x}]]
+
+# TIE CELLS
+# The floorplan step places each tie cell at its load, and a tie cell for an
+# SRAM's unused write-data bit then sits on the macro, off the rows, before
+# the macro is placed. They are left to the global placer.
+set ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_TIELOW" || [$master getType] eq "CORE_TIEHIGH" ||
+       [string match TIE* [$master getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus NONE
+      incr ties
+    }
+  }
+}
+puts "Macro placement: $ties tie cells left to the placer"
