@@ -98,6 +98,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
+# Setup and hold are repaired again on the extracted routing, and only the
+# changed nets are routed again (flow/scripts/route_repair.tcl, run R3).
+export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN = 5
+export ROUTE_REPAIR_HOLD_MARGIN = 10
+export ROUTE_REPAIR_END_ITERATION = 7
+export ROUTE_REPAIR_KEEP_SDC = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl

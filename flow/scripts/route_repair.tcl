@@ -25,18 +25,28 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(REPAIR_SDC)
-set_propagated_clock [all_clocks]
+# At the top, reading the SDC over the flow's constraints stops OpenSTA with
+# signal 11 (run T7). The top keeps the flow's constraints and sets the
+# functional case itself, which gave sign-off's worst setup and hold on T6.
+set keep_sdc [expr {[info exists ::env(ROUTE_REPAIR_KEEP_SDC)] && $::env(ROUTE_REPAIR_KEEP_SDC)}]
+if { $keep_sdc } {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(REPAIR_SDC)
+  set_propagated_clock [all_clocks]
+}
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) -skip_gate_cloning \
   -skip_buffer_removal -repair_tns 100 -verbose
 
 # HOLD, SCAN AND TEST CONTROLS FREE
-unset ::env(SIGNOFF_MODE)
 unset_case_analysis [get_ports {scan_en test_mode}]
-read_sdc $::env(REPAIR_SDC)
-set_propagated_clock [all_clocks]
+if { !$keep_sdc } {
+  unset ::env(SIGNOFF_MODE)
+  read_sdc $::env(REPAIR_SDC)
+  set_propagated_clock [all_clocks]
+}
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) -verbose
 
