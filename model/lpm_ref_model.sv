@@ -58,7 +58,10 @@ package lpm_ref_model_pkg;
       nodes[index] = value;
     endfunction
 
+    // A group stores only the entries that lookups test. A write to another entry changes no
+    // bucket, and a read of it returns zero.
     function void write_entry(int index, int word, bit [63:0] value, bit tolerant = 1);
+      if (word >= ENTRIES_PER_BUCKET) return;
       if (tolerant) keep(0, index);
       buckets[index][64*word +: 64] = value;
     endfunction

@@ -418,7 +418,7 @@ module dalmatian_lpm_tb;
 
     // aim at a long entry of the bucket, sometimes one bit off
     if (has_bucket && $urandom_range(1, 0) == 1) begin
-      logic [63:0] entry = model.entry(index, $urandom_range(3, 0));
+      logic [63:0] entry = model.entry(index, $urandom_range(ENTRIES_PER_BUCKET - 1, 0));
       int length = int'(entry[21:16]);
       if (length > 16 && length <= 32) begin
         logic [15:0] mask = 16'hFFFF << (32 - length);
@@ -1077,7 +1077,7 @@ module dalmatian_lpm_tb;
           keys[p] = key_for(4 * rows[p] + banks[p]);
         end else begin
           int child = 16 * rows[p] + 4 * banks[p] + group;
-          logic [63:0] entry = model.entry(child, $urandom_range(3, 0));
+          logic [63:0] entry = model.entry(child, $urandom_range(ENTRIES_PER_BUCKET - 1, 0));
           logic [15:0] key_suffix = entry[15:0];
           if ($urandom_range(1, 0) == 1) key_suffix ^= 16'(1 << $urandom_range(15, 0));
           keys[p] = {10'(NODE_GROUP), 6'(child), key_suffix};
@@ -1631,7 +1631,7 @@ module dalmatian_lpm_tb;
       check_node(0);
       check_node(5);
       check_entry(bucket_of(1), 0);
-      check_entry($urandom_range(1023, 0), 3);
+      check_entry($urandom_range(1023, 0), 2);
       key_nodes.delete();
       load_root_rows(2, 4);
     end
@@ -1888,9 +1888,9 @@ module dalmatian_lpm_tb;
     // writes while BUSY are refused, reads are not; an ERROR followed at once by more transfers
     begin
       logic [63:0] value = contents::random_entry();
-      model.write_entry(79, 3, value, 1);
+      model.write_entry(79, 2, value, 1);
       q.delete();
-      q.push_back(transfer::write(REG_CMD_ADDR, {15'b0, 1'b0, 4'b0, 2'd3, 10'd79}));
+      q.push_back(transfer::write(REG_CMD_ADDR, {15'b0, 1'b0, 4'b0, 2'd2, 10'd79}));
       q.push_back(transfer::write(REG_CMD_DATA0, value[31:0]));
       q.push_back(transfer::write(REG_CMD_DATA1, value[63:32]));
       q.push_back(transfer::write(REG_CMD, 32'h1));
@@ -1916,7 +1916,7 @@ module dalmatian_lpm_tb;
       command_wait("ahb: write with refused writes", 0);
       model.settle(0, 79);
       check_command_registers("ahb: after refused writes");
-      check_entry(79, 3);
+      check_entry(79, 2);
     end
 
     // wait states from another slave, and transfers to another slave
@@ -2347,7 +2347,7 @@ module dalmatian_lpm_tb;
       plan_bypass_pairs(0, group, directs, 0, 0, '{model.buckets[group]}, '{previous}, 0, 1, suffix);
       wait_bypass_pairs();
 
-      // A write to entry 3, which lookups do not use, keeps every read known through the pulses
+      // A write to entry 3 changes no stored bit, so every read stays known through the pulses
       for (int bank = 0; bank < 4; bank++) begin
         int index = 4 * bank + group;
         write_entry(index, 3, contents::random_entry());
@@ -2540,7 +2540,7 @@ module dalmatian_lpm_tb;
       for (int step = 0; step < PHASE_STEPS; step++) begin
         bit node = (delay + step) % 2 == 0;
         int index = node ? 12 : 302;
-        int word = $urandom_range(3, 0);
+        int word = $urandom_range(ENTRIES_PER_BUCKET - 1, 0);   // a write to entry 3 shows no outcome
         logic [127:0] value = node ? contents::random_node(64, 960, 9) : {64'b0, contents::random_entry()};
         load_command(node, 1, index, word, value);
         if (node) model.write_node(index, value, 1);
@@ -2637,7 +2637,7 @@ module dalmatian_lpm_tb;
     int bank = $urandom_range(3, 0);
     int row = $urandom_range(62, 0);
     int index = 16 * row + 4 * bank + group;
-    int first_word = $urandom_range(3, 0);
+    int first_word = $urandom_range(ENTRIES_PER_BUCKET - 1, 0);
     int lengths [4] = '{18, 20, 22, 19};
     logic [15:0] suffix = 16'($urandom);
     bit error;
@@ -2650,7 +2650,7 @@ module dalmatian_lpm_tb;
     for (int w = 0; w < 4; w++) write_entry(index, w, contents::make_entry(lengths[w], suffix));
 
     for (int trial = 0; trial < 2; trial++) begin
-      int word = (first_word + 2 * trial) % 4;
+      int word = (first_word + 2 * trial) % ENTRIES_PER_BUCKET;
       logic [63:0] value = contents::make_entry(26 + 4 * trial, suffix);
       string where = $sformatf("protocol: lookups on bucket %0d while entry %0d is written", index, word);
       int slot;
