@@ -835,6 +835,7 @@ module dalmatian_lpm_tb;
   int           command_index;
   int           command_word;
   logic [127:0] command_data;
+  logic [63:0]  command_read;           // read data of the last entry check
   bit           command_check_first;
   bit           command_paced;          // poll STATUS less often, for long table loads
   string        command_text;
@@ -945,6 +946,7 @@ module dalmatian_lpm_tb;
         end
         COMMAND_CHECK_ENTRY: begin
           run_read(0, command_index, command_word, low);
+          command_read = low;
           if (!model.resolve_entry(command_index, command_word, low)) begin
             fail($sformatf("bucket %0d entry %0d reads %016x, expected %016x", command_index, command_word, low,
                            model.entry(command_index, command_word)));
@@ -1231,6 +1233,18 @@ module dalmatian_lpm_tb;
     while (planned.size() > 0) begin
       entry_write_t next = planned.pop_front();
       write_entry(next.index, next.word, next.value);
+    end
+  endtask
+
+  // Each read must return the planned value itself, as well as the model's
+  task automatic check_planned(string where);
+    while (planned.size() > 0) begin
+      entry_write_t next = planned.pop_front();
+      check_entry(next.index, next.word);
+      if (command_read !== next.value) begin
+        fail($sformatf("%s: bucket %0d entry %0d reads %016x, expected %016x", where, next.index, next.word,
+                       command_read, next.value));
+      end
     end
   endtask
 
@@ -1540,6 +1554,57 @@ module dalmatian_lpm_tb;
     events_check("lengths: lookups");
   endtask
 
+  // Buckets 256 to 271, children 0 to 15 of NODE_WIDE, are one row of every bank in every group.
+  // Entries 0 to 2 take routes of lengths 20, 24 and 28 with one suffix. Entry 3 is then written
+  // with a route of length 32 and that suffix, which would win every lookup of the suffix if it
+  // were stored, while every pipe looks these buckets up.
+  task automatic entry_3_not_stored();
+    logic [15:0] suffixes [16];
+    logic [63:0] loaded [16][3];
+    logic [31:0] keys [$];
+    string where = "updates: entry 3";
+    key_nodes = '{NODE_WIDE};
+    key_children.delete();
+    for (int c = 0; c < 16; c++) begin
+      suffixes[c] = 16'($urandom);
+      key_children.push_back(c);
+      for (int w = 0; w < 3; w++) begin
+        loaded[c][w] = contents::numbered_entry(20 + 4 * w, suffixes[c], w);
+        planned.push_back('{256 + c, w, loaded[c][w]});
+      end
+    end
+    write_planned();
+
+    // the suffix of each bucket on every pipe finds entry 2, before and after
+    for (int c = 0; c < 16; c++) keys.push_back({10'(NODE_WIDE), 6'(c), suffixes[c]});
+    traffic = TRAFFIC_PATTERN;
+    push_on_every_pipe(keys);
+    wait_patterns();
+    traffic = TRAFFIC_RANDOM;
+    for (int c = 0; c < 16; c++) planned.push_back('{256 + c, 3, contents::numbered_entry(32, suffixes[c], 3)});
+    write_planned();
+    traffic = TRAFFIC_PATTERN;
+    push_on_every_pipe(keys);
+    wait_patterns();
+    traffic = TRAFFIC_RANDOM;
+    foreach (keys[c]) begin
+      lpm_result_t choices [MAX_CHOICES];
+      int count = model.lookup_choices(keys[c], choices);
+      if (count != 1 || !choices[0].hit || choices[0].nexthop != loaded[c][2][41:22] || choices[0].length != 28) begin
+        fail($sformatf("%s: key %08x has %0d expected results, the first next hop %05x length %0d, not entry 2 of bucket %0d",
+                       where, keys[c], count, choices[0].nexthop, choices[0].length, 256 + c));
+      end
+    end
+
+    // entry 3 reads zero, entries 0 to 2 as loaded
+    for (int c = 0; c < 16; c++) begin
+      planned.push_back('{256 + c, 3, 64'b0});
+      for (int w = 0; w < 3; w++) planned.push_back('{256 + c, w, loaded[c][w]});
+    end
+    check_planned(where);
+    $display("%s: written with nonzero routes in 16 buckets, %0d lookups of their suffixes and 64 reads checked", where, 8 * keys.size());
+  endtask
+
   task automatic test_updates();
     int wide_child = $urandom_range(63, 0);
     int group = $urandom_range(3, 0);
@@ -1587,6 +1652,9 @@ module dalmatian_lpm_tb;
     ignore_skip = 0;
     check_node(NODE_FAMILY);
     for (int w = 0; w < 4; w++) check_entry(256 + wide_child, w);
+
+    // entry 3 is not stored
+    entry_3_not_stored();
     events_check("updates");
     focus_rows(4);
   endtask
@@ -2998,6 +3066,7 @@ module dalmatian_lpm_tb;
     command_write = 0;
     command_check_first = 0;
     command_paced = 0;
+    command_read = 0;
     error_count = 0;
     bypass_second = 0;
     bypass_next = 0;
