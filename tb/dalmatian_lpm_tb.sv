@@ -418,7 +418,7 @@ module dalmatian_lpm_tb;
 
     // aim at a long entry of the bucket, sometimes one bit off
     if (has_bucket && $urandom_range(1, 0) == 1) begin
-      logic [63:0] entry = model.entry(index, $urandom_range(3, 0));
+      logic [63:0] entry = model.entry(index, $urandom_range(ENTRIES_PER_BUCKET - 1, 0));
       int length = int'(entry[21:16]);
       if (length > 16 && length <= 32) begin
         logic [15:0] mask = 16'hFFFF << (32 - length);
@@ -835,6 +835,7 @@ module dalmatian_lpm_tb;
   int           command_index;
   int           command_word;
   logic [127:0] command_data;
+  logic [63:0]  command_read;           // read data of the last entry check
   bit           command_check_first;
   bit           command_paced;          // poll STATUS less often, for long table loads
   string        command_text;
@@ -945,6 +946,7 @@ module dalmatian_lpm_tb;
         end
         COMMAND_CHECK_ENTRY: begin
           run_read(0, command_index, command_word, low);
+          command_read = low;
           if (!model.resolve_entry(command_index, command_word, low)) begin
             fail($sformatf("bucket %0d entry %0d reads %016x, expected %016x", command_index, command_word, low,
                            model.entry(command_index, command_word)));
@@ -1077,7 +1079,7 @@ module dalmatian_lpm_tb;
           keys[p] = key_for(4 * rows[p] + banks[p]);
         end else begin
           int child = 16 * rows[p] + 4 * banks[p] + group;
-          logic [63:0] entry = model.entry(child, $urandom_range(3, 0));
+          logic [63:0] entry = model.entry(child, $urandom_range(ENTRIES_PER_BUCKET - 1, 0));
           logic [15:0] key_suffix = entry[15:0];
           if ($urandom_range(1, 0) == 1) key_suffix ^= 16'(1 << $urandom_range(15, 0));
           keys[p] = {10'(NODE_GROUP), 6'(child), key_suffix};
@@ -1231,6 +1233,18 @@ module dalmatian_lpm_tb;
     while (planned.size() > 0) begin
       entry_write_t next = planned.pop_front();
       write_entry(next.index, next.word, next.value);
+    end
+  endtask
+
+  // Each read must return the planned value itself, as well as the model's
+  task automatic check_planned(string where);
+    while (planned.size() > 0) begin
+      entry_write_t next = planned.pop_front();
+      check_entry(next.index, next.word);
+      if (command_read !== next.value) begin
+        fail($sformatf("%s: bucket %0d entry %0d reads %016x, expected %016x", where, next.index, next.word,
+                       command_read, next.value));
+      end
     end
   endtask
 
@@ -1540,6 +1554,57 @@ module dalmatian_lpm_tb;
     events_check("lengths: lookups");
   endtask
 
+  // Buckets 256 to 271, children 0 to 15 of NODE_WIDE, are one row of every bank in every group.
+  // Entries 0 to 2 take routes of lengths 20, 24 and 28 with one suffix. Entry 3 is then written
+  // with a route of length 32 and that suffix, which would win every lookup of the suffix if it
+  // were stored, while every pipe looks these buckets up.
+  task automatic entry_3_not_stored();
+    logic [15:0] suffixes [16];
+    logic [63:0] loaded [16][3];
+    logic [31:0] keys [$];
+    string where = "updates: entry 3";
+    key_nodes = '{NODE_WIDE};
+    key_children.delete();
+    for (int c = 0; c < 16; c++) begin
+      suffixes[c] = 16'($urandom);
+      key_children.push_back(c);
+      for (int w = 0; w < 3; w++) begin
+        loaded[c][w] = contents::numbered_entry(20 + 4 * w, suffixes[c], w);
+        planned.push_back('{256 + c, w, loaded[c][w]});
+      end
+    end
+    write_planned();
+
+    // the suffix of each bucket on every pipe finds entry 2, before and after
+    for (int c = 0; c < 16; c++) keys.push_back({10'(NODE_WIDE), 6'(c), suffixes[c]});
+    traffic = TRAFFIC_PATTERN;
+    push_on_every_pipe(keys);
+    wait_patterns();
+    traffic = TRAFFIC_RANDOM;
+    for (int c = 0; c < 16; c++) planned.push_back('{256 + c, 3, contents::numbered_entry(32, suffixes[c], 3)});
+    write_planned();
+    traffic = TRAFFIC_PATTERN;
+    push_on_every_pipe(keys);
+    wait_patterns();
+    traffic = TRAFFIC_RANDOM;
+    foreach (keys[c]) begin
+      lpm_result_t choices [MAX_CHOICES];
+      int count = model.lookup_choices(keys[c], choices);
+      if (count != 1 || !choices[0].hit || choices[0].nexthop != loaded[c][2][41:22] || choices[0].length != 28) begin
+        fail($sformatf("%s: key %08x has %0d expected results, the first next hop %05x length %0d, not entry 2 of bucket %0d",
+                       where, keys[c], count, choices[0].nexthop, choices[0].length, 256 + c));
+      end
+    end
+
+    // entry 3 reads zero, entries 0 to 2 as loaded
+    for (int c = 0; c < 16; c++) begin
+      planned.push_back('{256 + c, 3, 64'b0});
+      for (int w = 0; w < 3; w++) planned.push_back('{256 + c, w, loaded[c][w]});
+    end
+    check_planned(where);
+    $display("%s: written with nonzero routes in 16 buckets, %0d lookups of their suffixes and 64 reads checked", where, 8 * keys.size());
+  endtask
+
   task automatic test_updates();
     int wide_child = $urandom_range(63, 0);
     int group = $urandom_range(3, 0);
@@ -1587,6 +1652,9 @@ module dalmatian_lpm_tb;
     ignore_skip = 0;
     check_node(NODE_FAMILY);
     for (int w = 0; w < 4; w++) check_entry(256 + wide_child, w);
+
+    // entry 3 is not stored
+    entry_3_not_stored();
     events_check("updates");
     focus_rows(4);
   endtask
@@ -1631,7 +1699,7 @@ module dalmatian_lpm_tb;
       check_node(0);
       check_node(5);
       check_entry(bucket_of(1), 0);
-      check_entry($urandom_range(1023, 0), 3);
+      check_entry($urandom_range(1023, 0), 2);
       key_nodes.delete();
       load_root_rows(2, 4);
     end
@@ -1888,9 +1956,9 @@ module dalmatian_lpm_tb;
     // writes while BUSY are refused, reads are not; an ERROR followed at once by more transfers
     begin
       logic [63:0] value = contents::random_entry();
-      model.write_entry(79, 3, value, 1);
+      model.write_entry(79, 2, value, 1);
       q.delete();
-      q.push_back(transfer::write(REG_CMD_ADDR, {15'b0, 1'b0, 4'b0, 2'd3, 10'd79}));
+      q.push_back(transfer::write(REG_CMD_ADDR, {15'b0, 1'b0, 4'b0, 2'd2, 10'd79}));
       q.push_back(transfer::write(REG_CMD_DATA0, value[31:0]));
       q.push_back(transfer::write(REG_CMD_DATA1, value[63:32]));
       q.push_back(transfer::write(REG_CMD, 32'h1));
@@ -1916,7 +1984,7 @@ module dalmatian_lpm_tb;
       command_wait("ahb: write with refused writes", 0);
       model.settle(0, 79);
       check_command_registers("ahb: after refused writes");
-      check_entry(79, 3);
+      check_entry(79, 2);
     end
 
     // wait states from another slave, and transfers to another slave
@@ -2347,7 +2415,7 @@ module dalmatian_lpm_tb;
       plan_bypass_pairs(0, group, directs, 0, 0, '{model.buckets[group]}, '{previous}, 0, 1, suffix);
       wait_bypass_pairs();
 
-      // A write to entry 3, which lookups do not use, keeps every read known through the pulses
+      // A write to entry 3 changes no stored bit, so every read stays known through the pulses
       for (int bank = 0; bank < 4; bank++) begin
         int index = 4 * bank + group;
         write_entry(index, 3, contents::random_entry());
@@ -2540,7 +2608,7 @@ module dalmatian_lpm_tb;
       for (int step = 0; step < PHASE_STEPS; step++) begin
         bit node = (delay + step) % 2 == 0;
         int index = node ? 12 : 302;
-        int word = $urandom_range(3, 0);
+        int word = $urandom_range(ENTRIES_PER_BUCKET - 1, 0);   // a write to entry 3 shows no outcome
         logic [127:0] value = node ? contents::random_node(64, 960, 9) : {64'b0, contents::random_entry()};
         load_command(node, 1, index, word, value);
         if (node) model.write_node(index, value, 1);
@@ -2637,7 +2705,7 @@ module dalmatian_lpm_tb;
     int bank = $urandom_range(3, 0);
     int row = $urandom_range(62, 0);
     int index = 16 * row + 4 * bank + group;
-    int first_word = $urandom_range(3, 0);
+    int first_word = $urandom_range(ENTRIES_PER_BUCKET - 1, 0);
     int lengths [4] = '{18, 20, 22, 19};
     logic [15:0] suffix = 16'($urandom);
     bit error;
@@ -2650,7 +2718,7 @@ module dalmatian_lpm_tb;
     for (int w = 0; w < 4; w++) write_entry(index, w, contents::make_entry(lengths[w], suffix));
 
     for (int trial = 0; trial < 2; trial++) begin
-      int word = (first_word + 2 * trial) % 4;
+      int word = (first_word + 2 * trial) % ENTRIES_PER_BUCKET;
       logic [63:0] value = contents::make_entry(26 + 4 * trial, suffix);
       string where = $sformatf("protocol: lookups on bucket %0d while entry %0d is written", index, word);
       int slot;
@@ -2998,6 +3066,7 @@ module dalmatian_lpm_tb;
     command_write = 0;
     command_check_first = 0;
     command_paced = 0;
+    command_read = 0;
     error_count = 0;
     bypass_second = 0;
     bypass_next = 0;
