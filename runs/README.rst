@@ -363,3 +363,13 @@ without taps and macros.
      - 448 router after 20 rounds (398 after 17)
      - 33,910 (global route)
      - `make signoff with the scan reorder fix <s3_make_signoff.rst>`_
+   * - T7
+     - ``dalmatian_lpm``, a copy of T6's routed top
+     - route repair stage, not finished
+     - +5.2 (stage's extraction)
+     - 0
+     - +10.4 (FF, stage's extraction)
+     - 0
+     - 0 router after 4 rounds on 172 nets
+     - 25,169
+     - `The route repair stage at the top <t7_top_route_repair.rst>`_
