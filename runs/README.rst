@@ -373,3 +373,13 @@ without taps and macros.
      - 0 router after 4 rounds on 172 nets
      - 25,169
      - `The route repair stage at the top <t7_top_route_repair.rst>`_
+   * - G4
+     - ``lpm_group``, entry 3 not stored
+     - detailed routing, route repair stopped in its routing
+     - +6.0 (route repair's extraction)
+     - 0
+     - +10.3 (FF, route repair's extraction)
+     - 0
+     - 3 router after the first routing, 7 in the repair's fourth round
+     - 31,943 (global route)
+     - `The group without entry 3 <g4_group_stored_entries.rst>`_
