@@ -152,9 +152,42 @@ proc sram_lead { entry } {
 proc hang_pin { pin_name buffer_input prefix target } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set buffer_point [centre $buffer_input]
+
+  # A leaf buffer fed anew drives a net of the tree itself. That net and
+  # the nets behind it would close a loop and leave its registers without a
+  # clock, so they are never tapped.
+  set below {}
+  set pending {}
+  foreach iterm [[$buffer_input getInst] getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [lsearch -exact $below [$net getName]] >= 0 } {
+      continue
+    }
+    lappend below [$net getName]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+
   set ranked {}
   foreach entry $::sram_tree_nets {
     lassign $entry net driver_latency points
+    if { [lsearch -exact $below [$net getName]] >= 0 } {
+      continue
+    }
     lassign [lindex [lsort -integer -index 0 [lmap point $points { list [distance $point $buffer_point] $point }]] 0] reach point
     set buffers [expr {$reach > 20 * $dbu ? 1 + int(ceil(double($reach) / (80 * $dbu))) : 1}]
     foreach extra {0 1} {
