@@ -136,8 +136,10 @@ check and LVS pass. The flow now repairs setup and hold on the extracted
 routing before fill and routes the changed nets again (run R3). On a copy
 of S3's routed database that stage gave sign-off setup of +3.5 ps at SS and
 hold of +2.7 ps at FF, with every check but routing passing (26 checks).
-Open are the last router violation (an M2 spacing at a macro pin), the
-SRAM lead of 2 macros, and a rebuild by ``make signoff`` with the stage.
+Open are the router violations, the SRAM lead of 2 macros, and a rebuild
+by ``make signoff`` with the stage. S3's last router violation, a via on a
+track too close to a macro edge, is removed by routing obstructions on such
+tracks, and a full reroute with them ended on five other markers (run R4).
 
 lpm_group
 ---------

@@ -343,6 +343,16 @@ without taps and macros.
      - 1 router, 0 DRC, 0 shorts (first attempts 1,570,961, then a crash)
      - 25,061
      - `Timing repair on the routed root <r3_route_repair.rst>`_
+   * - R4
+     - ``lpm_root``, S3's tree database
+     - global and detailed routing with the macro-edge obstructions
+     - -16.9 (global route)
+     - 
+     - 
+     - 0
+     - 5 router after 21 rounds, none at a macro (R3's net alone: 0)
+     - 25,000 (global route)
+     - `Tracks beside the macros <r4_macro_edge_tracks.rst>`_
    * - T6
      - ``dalmatian_lpm``, on S3's root and S3's group at global route
      - GDS merge stopped (no group GDS), sign-off in part

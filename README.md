@@ -61,7 +61,10 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   and more (S3), and settings alone only move the overflow. Taking the
   hold registers' gather out of the column changes their specified
   behaviour in test mode and has not been done.
-- Root: one router violation, an M2 spacing at a macro pin (S3, R3).
+- Root: S3's last router violation was a via on an M3 track 27 nm from a
+  macro edge, where only wires fit (S3, R3). Routing obstructions on such
+  tracks removed it, but a full reroute with them ended on five M3
+  markers at the grid's via stacks in the east logic column (R4).
   The flow now repairs setup and hold on the extracted routing before fill,
   and on a copy of S3's root that stage brought sign-off setup to +3.5 ps
   and hold to +2.7 ps, with every other check passing but routing (R3).
