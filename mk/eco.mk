@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_THREADS ?= 2
 FROZEN_RESULTS ?= $(abspath build/flow/lpm_group/results/asap7/lpm_group/base)
 
-.PHONY: eco-src eco-bench eco-synth eco-layout eco-timing
+.PHONY: eco-src eco-bench eco-synth eco-layout eco-finish eco-timing
 
 # PATCHED COPY
 eco-src: $(ECO_SRC)/.patched
@@ -105,6 +105,23 @@ eco-layout: $(ECO_LAYOUT)/patch.tcl
 	test -s $(ECO_RESULT)
 	$(call eco_dump,$(ECO_RESULT),$(ECO_LAYOUT)/eco.txt)
 	$(call eco_compare,$(ECO_LAYOUT)/eco.txt,--check --report $(ECO_LAYOUT)/check.json)
+
+# FINISH OF THE ECO DATABASE
+# The ECO's database enters the flow's last stages as their fill result,
+# which writes its parasitics, netlist, DEF and GDS as for the frozen group.
+ECO_FINISH_RESULTS := $(ECO_LAYOUT)/results/asap7/lpm_group/base
+
+.PHONY: eco-finish
+eco-finish:
+	test -s $(ECO_LAYOUT)/6_final.odb
+	mkdir -p $(ECO_FINISH_RESULTS)
+	cp $(ECO_LAYOUT)/6_final.odb $(ECO_FINISH_RESULTS)/6_1_fill.odb
+	cp $(FROZEN_RESULTS)/6_final.sdc $(ECO_FINISH_RESULTS)/6_1_fill.sdc
+	cp $(FROZEN_RESULTS)/6_final.sdc $(ECO_FINISH_RESULTS)/6_final.sdc
+	cd $(ECO_LAYOUT) && nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(REPO)/flow/lpm_group/config.mk WORK_HOME=$(ECO_LAYOUT) NUM_CORES=$(ECO_THREADS) \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' do-6_report do-gds
+	cp $(ECO_FINISH_RESULTS)/6_final.gds $(ECO_LAYOUT)/6_final.gds
 
 # TIMING OF THE CHANGED PATHS
 # The start and the patched database, each net estimated from placement

@@ -8,7 +8,7 @@ SCAN_ROOT_NETLIST ?= $(call scan_netlist,lpm_root)
 SCAN_TOP_NETLIST ?= $(call scan_netlist,dalmatian_lpm)
 SCAN_DIR := build/scan_shift
 
-.PHONY: scan-shift scan-shift-lpm_group scan-shift-lpm_root scan-shift-dalmatian_lpm scan-shift-selftest
+.PHONY: scan-shift scan-shift-lpm_group scan-shift-lpm_root scan-shift-dalmatian_lpm scan-shift-lpm_group_eco scan-shift-selftest
 
 # One level at a time, since each build takes three jobs
 scan-shift:
@@ -22,6 +22,11 @@ scan-shift-lpm_root:
 
 scan-shift-dalmatian_lpm:
 	bash scripts/scan_shift.sh dalmatian_lpm $(SCAN_TOP_NETLIST) $(SCAN_ROOT_NETLIST) $(SCAN_GROUP_NETLIST)
+
+# The ECO'd group keeps the frozen group's chains.
+scan-shift-lpm_group_eco:
+	SCAN_SHIFT_DIR=$(SCAN_DIR)/lpm_group_eco bash scripts/scan_shift.sh lpm_group \
+	  $(firstword $(wildcard build/signoff/lpm_group_eco/layout/final.v) build/eco/layout/6_final.v)
 
 # SELF-TEST
 # Copies of the group netlist with one flop taken out of a chain and with one

@@ -30,8 +30,13 @@ step abstracts make abstracts
 step flow_dalmatian_lpm make flow-dalmatian_lpm-finish TOP_THREADS=6
 wait
 
-# TOP SIGN-OFF
-step signoff_dalmatian_lpm signoff run signoff/dalmatian_lpm.toml -j 12 --record
+# TOP SIGN-OFF, BESIDE THE GROUP'S ECO
+# The ECO runs on the frozen group's routed database.
+(step eco_synth make eco-synth && step eco_layout make eco-layout ECO_THREADS=4 && \
+  step eco_finish make eco-finish ECO_THREADS=4 && \
+  step signoff_lpm_group_eco signoff run signoff/lpm_group_eco.toml -j 2 --record) &
+step signoff_dalmatian_lpm signoff run signoff/dalmatian_lpm.toml -j 10 --record
+wait
 
 # OWN CHECKS
 for level in lpm_group lpm_root dalmatian_lpm; do
@@ -39,14 +44,17 @@ for level in lpm_group lpm_root dalmatian_lpm; do
   step "targets_$level" make "targets-$level"
   step "clock_$level" make "clock-report-$level"
 done
+step scan_shift_lpm_group_eco make scan-shift-lpm_group_eco
 step flat_sta make flat-sta
 step xprop make xprop
 
 # VERDICTS
 failed=0
-for level in lpm_group lpm_root dalmatian_lpm; do
+for level in lpm_group lpm_root dalmatian_lpm lpm_group_eco; do
   own=""
-  for check in scan_shift targets clock; do
+  checks="scan_shift targets clock"
+  [[ $level == lpm_group_eco ]] && checks=scan_shift
+  for check in $checks; do
     status=$(cut -d' ' -f1 "$LOG/${check}_$level.status" 2>/dev/null || echo FAIL)
     own="$own $check ${status^^}"
   done
