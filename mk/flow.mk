@@ -51,11 +51,12 @@ report-%:
 	test -s $(call logs,$*)/report_placement.log
 
 IMAGE_STAGE ?= 3_place
+IMAGE_WIDTH ?= 1400
 images-%:
 	mkdir -p $(REPO)/build/images
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root IMAGE_ODB=$(call results,$*)/$(IMAGE_STAGE).odb \
 	  IMAGE_MARKERS=$(FLOW_BUILD)/$*/reports/asap7/$*/base/congestion.rpt \
-	  IMAGE_DIR=$(REPO)/build/images IMAGE_NAME=$*_$(IMAGE_STAGE) \
+	  IMAGE_DIR=$(REPO)/build/images IMAGE_NAME=$*_$(IMAGE_STAGE) IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  openroad -no_init -no_splash -threads 1 -gui -exit $(REPO)/scripts/layout_image.tcl
 
 # The self-test moves one macro by 5 um and one pin to the north edge in a
