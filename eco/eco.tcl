@@ -66,6 +66,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 global_route -start_incremental
 
+# KEPT NETS
+# The group's kept disable-bit nets come in dont_touch, and the patch
+# connects its new gates to them.
+foreach net [$block getNets] {
+  if { [string match $::env(ECO_KEPT_NETS) [$net getName]] } {
+    $net setDoNotTouch 0
+  }
+}
+
 # EDITS
 # New cells stand at the middle of the cells they join, detailed placement
 # moves them into free sites, and every other cell is locked meanwhile.
@@ -117,13 +126,6 @@ foreach inst [$block getInsts] {
 # Only the new cells and the nets that they join may be sized or buffered:
 # the patch's inputs are the bypass outputs beside the macros, which drove
 # only short wires before.
-# The group's kept disable-bit nets came in dont_touch and have loads now.
-dict for { net_name value } $touched {
-  set net [$block findNet $net_name]
-  if { $net ne "NULL" && [string match $::env(ECO_KEPT_NETS) $net_name] } {
-    $net setDoNotTouch 0
-  }
-}
 set held_insts {}
 set held_nets {}
 foreach inst [$block getInsts] {
