@@ -43,7 +43,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ECO_PATCH)
 
 # ROOM
-# Blockages that the flow left as room for the ECO, and the filler cells
+# The flow fills the room's blockage strips at the end, so the room is the
+# filler cells there. Any blockage left is taken out too.
 remove_fillers
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage

@@ -100,7 +100,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 20
 # Setup and hold are repaired again on the extracted routing, and only the
 # changed nets are routed again (flow/scripts/route_repair.tcl, run R3).
-export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/route_repair.tcl
+export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/pre_fill.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 5
 export ROUTE_REPAIR_HOLD_MARGIN = 10
 export ROUTE_REPAIR_END_ITERATION = 7

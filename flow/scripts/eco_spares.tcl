@@ -28,7 +28,7 @@ for { set group 0 } { $group < $groups } { incr group } {
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] eco_spare_tie_$group]
   $tie setLocation [expr {int($x)}] [expr {int($y)}]
   $tie setPlacementStatus PLACED
-  set tie_net [odb::dbNet_create $block eco_spare_tie_$group]
+  set tie_net [odb::dbNet_create $block eco_spare_tie_${group}_net]
   [$tie findITerm L] connect $tie_net
 
   set offset 0
