@@ -16,22 +16,22 @@ dalmatian_lpm,setup_slack_ns,-0.051548
 dalmatian_lpm,synth_cells,6598
 dalmatian_lpm,timed_endpoints,15916
 dalmatian_lpm,wire_length_um,501775
-lpm_group,bench_cycles,34892
+lpm_group,bench_cycles,35019
 lpm_group,bench_latency_cycles,14
 lpm_group,bench_latency_spread_cycles,0
 lpm_group,bench_lookups_per_128_cycles,508
-lpm_group,cell_area_um2,4423.21
+lpm_group,cell_area_um2,3722.52
 lpm_group,core_area_um2,36633.2
 lpm_group,die_area_um2,37537
 lpm_group,excepted_endpoints,0
 lpm_group,exceptions,2
-lpm_group,hold_slack_ns,0.002072
+lpm_group,hold_slack_ns,0.009514
 lpm_group,period_ns,0.833
-lpm_group,power_mw,81.4067
-lpm_group,setup_slack_ns,-0.072736
-lpm_group,synth_cells,29881
-lpm_group,timed_endpoints,16010
-lpm_group,wire_length_um,741605
+lpm_group,power_mw,81.2314
+lpm_group,setup_slack_ns,0.00415
+lpm_group,synth_cells,25975
+lpm_group,timed_endpoints,13898
+lpm_group,wire_length_um,576188
 lpm_root,bench_cycles,34892
 lpm_root,bench_latency_cycles,14
 lpm_root,bench_latency_spread_cycles,0
