@@ -204,60 +204,63 @@ the timing repair of the global-route stage, a copy of S1 went from 23
 pins over 320 ps to 0 at the global-route estimate (run E1). No routed
 figure exists yet.
 
+Entry 3 and S4. The detailed router of S3 ended at 448 violations after 21
+rounds. Run D2 traced them to the logic column, whose vertical tracks the
+macros' read data, the hold registers' gathers and the write data filled.
+Entry 3, which lookups do not test, is no longer stored (specification,
+Coded banks), and the group lost 23% of its synthesized cells and 24% of
+its global-route wire (run G4). Run S4 routed it with the macro-edge
+obstructions of run R4, to no violation in 14 rounds, and its route repair
+closed setup and hold on the extraction. Sign-off passes every check
+(SIGNOFF PASS, 28 checks). Its first sign-off had failed on the spare tie
+nets, which shared their cells' names, and on 266 n-wells without a tap in
+the ECO room's blockage strips. The fill step now fills the strips and
+renames such nets.
+
+The SRAM clock lead is the one target left open. It is +25.9 to +30.9 ps
+at the tree stage on placement estimates and 6.0 to 28.9 ps on the routed
+clock, with 6 of 10 macros under the plan's 20 ps. Hold passes at every
+corner, so the shortfall costs no margin that sign-off measures.
+
 .. list-table:: ``lpm_group``, latest figures
    :header-rows: 1
 
    * - Figure
      - Value
      - Run
-   * - Setup at SS, sign-off
-     - -72.7 ps on 180 of 7,804 endpoints
-     - S1
-   * - Setup at SS, sign-off, routed to fifteen rounds
-     - -62.0 ps on 135 endpoints
-     - D1
-   * - Setup at SS, global route, flow estimate
-     - -42.3 ps
-     - S2
-   * - Output setup at SS
-     - -57.9 ps on ``rdb_data[51]``, 6 ports
-     - S1
-   * - Hold at FF, sign-off
-     - +2.1 ps
-     - S1
-   * - Hold, global route, flow estimate
-     - +8.9 ps
-     - S2
+   * - Sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - S4
+   * - Setup at SS
+     - +4.2 ps
+     - S4
+   * - Hold
+     - +9.5 ps at FF, +16.1 ps at TT, +24.2 ps at SS
+     - S4
    * - Port skew (41.65 ps)
-     - 62.6 ps on 9 of 539 port registers
-     - S1
-   * - Register clock slew at TT (60 ps)
-     - 124 ps on 2 of 2,586 pins
-     - S1
-   * - SRAM clock lead at FF, routed
-     - -71.5 to -10.4 ps
-     - S1
-   * - SRAM clock lead at FF, tree stage
-     - +24.4 to +32.1 ps
-     - S2
-   * - Signal pins over 320 ps
-     - 109, worst 509 ps
-     - S1
-   * - Router violations, DRC markers (sampled), LVS shorts
-     - 1, 0, 0
-     - D1
-   * - Router violations, current run
-     - 2,886 after nine rounds, still routing
-     - S2
+     - 34.7 ps
+     - S4
+   * - Register clock slew (60 ps)
+     - 47.1 ps
+     - S4
+   * - SRAM clock lead at FF (plan 20 to 35 ps)
+     - +6.0 to +28.9 ps, 6 of 10 under
+     - S4
+   * - Router violations, DRC markers (76 of 377 windows), LVS
+     - 0, 0, pass
+     - S4
    * - Static drop (1.0%)
-     - VDD 0.49%, VSS 0.37%
-     - S1
+     - 0.54%
+     - S4
    * - Placed cells, starting utilization, SLVT share
-     - 37,337, 51.9%, 7.2%
-     - S1
+     - 28,521, 51.1%, 1.3%
+     - S4
+   * - Hold buffers
+     - 1,352
+     - S4
    * - Scan shift simulation
-     - PASS, chains of 1,293 and 1,293
-     - S1
+     - PASS
+     - S4
    * - Verdict
      - FAIL, 20 checks pass
      - S1, D1
