@@ -13,42 +13,40 @@ four reads finish in every cycle.
 ![Routed top level (run T6): the root and four groups over the strip that carries the top's logic](runs/img/dalmatian_lpm_t6_final.png)
 
 **Status: not signed off.** The RTL is frozen (specification, RTL freeze),
-with two changes since: each SRAM has its own copies of the command
-registers (run P3), and the group keeps the rebuilt disable bit of every
-tested entry for the ECO (run E3). Every level has been through a full
-layout pass and been judged whole by the sign-off command, and none passes.
-`make signoff` has run three times from a clean checkout. In run S3
-(commit 00165fa) the root's equivalence, RTL check and LVS pass, and its
-setup, hold and one router violation stay open. The flow's new repair on
-the routed wires closes the root's setup and hold (run R3), which leaves
-it one router violation from passing. Its group was
-routed in the same run, and its top was not reached. The top was routed
-on S3's partitions in run T6, with no router violation. Every miss stands
-in `signoff/pending` with its figure.
+with three changes since: each SRAM has its own copies of the command
+registers (run P3), the group keeps the rebuilt disable bit of every
+tested entry for the ECO (run E3), and the group no longer stores entry 3,
+which lookups do not test (run G4). That last change took a quarter of
+the wire out of the group's logic column. In run S4 the group was built
+on it and passes sign-off (SIGNOFF PASS, 28 checks), with only the SRAM
+clock lead of the plan left open among its own targets. The root and the
+top were built in the same checkout, stage by stage, and do not pass yet.
+`make signoff` has not run from a clean checkout since run S3. Every miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root +3.5 ps with the flow's repair on S3's routed root (R3), -22.7 ps without (S3); group -72.7 ps (180 endpoints, S1; -62.0 ps in D1); top -31.0 ps (14 endpoints, T6, on an early group view) | R3, S3, S1, D1, T6 |
-| Hold | 8 ps uncertainty | root +2.7 ps at FF with the repair (R3), -10.1 ps at SS on the update input ports without (S3); group +2.1 ps at FF (S1); top -29.6 ps at FF on 39 endpoints (T6, on an early group view); the top's new tree on S1's views leaves -24.5 ps on 6 endpoints after the global route's repair (T5, estimate) | R3, S3, S1, T6, T5 |
+| Core clock, setup at SS | 833 ps | root +3.5 ps with the flow's repair on S3's routed root (R3), -22.7 ps without (S3); group +4.2 ps (S4); top -31.0 ps (14 endpoints, T6, on an early group view) | R3, S3, S4, T6 |
+| Hold | 8 ps uncertainty | root +2.7 ps at FF with the repair (R3), -10.1 ps at SS on the update input ports without (S3); group +9.5 ps at FF (S4); top -29.6 ps at FF on 39 endpoints (T6, on an early group view); the top's new tree on S1's views leaves -24.5 ps on 6 endpoints after the global route's repair (T5, estimate) | R3, S3, S4, T6, T5 |
 | Flat timing across levels | setup and hold met, partition port budgets | func SS setup -180 ps (1,838 endpoints), FF hold -55 ps (196 endpoints), 31 port budgets over | T3, `make flat-sta` |
-| Port skew at port registers | 41.65 ps | root 24.8 ps (S3); group 62.6 ps (S1) | S3, S1 |
-| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 124 ps on 2 scan observation registers (S1); top 77.7 ps, 15 pins over (T6) | S3, S1, T6, `make clock-report-LEVEL` |
+| Port skew at port registers | 41.65 ps | root 24.8 ps (S3); group 34.7 ps (S4) | S3, S4 |
+| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 47.1 ps (S4); top 77.7 ps, 15 pins over (T6) | S3, S4, T6, `make clock-report-LEVEL` |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
-| SLVT share | at most 35% | root 3.3% (S3), group 7.2% (S1), top 0% (T3) | S3, S1, T3, `make targets-LEVEL` |
-| Starting utilization | group 52%, root 54% | root 54.2% (S3), group 51.9% (S1) | S3, S1, `make targets-LEVEL` |
+| SLVT share | at most 35% | root 3.3% (S3), group 1.3% (S4), top 0% (T3) | S3, S4, T3, `make targets-LEVEL` |
+| Starting utilization | group 52%, root 54% | root 54.2% (S3), group 51.1% (S4) | S3, S4, `make targets-LEVEL` |
 | Outline | frozen: top 223,000 um2, group 37,550 um2, root 31,950 um2 | top 677.376 x 329.130 um (222,945 um2, aspect 2.06); group 129.438 x 290 um; root 110.160 x 290 um (31,946 um2, S2) | T3, S2, `make targets-dalmatian_lpm` |
 | Channels | at most 12 um | 10.098 to 10.368 um | T6, `make targets-dalmatian_lpm` |
 | M7 kept for the chip | a third of the tracks | 6,750 of 10,584 tracks free (63.8%) with the current grid, no M7 shape in the 56 reserved stripes | T6, `make targets-dalmatian_lpm` |
-| Static IR drop | 1.0% per partition, 2.0% top | root VDD 0.26%, VSS 0.28% (S3); group VDD 0.49%, VSS 0.37% (S1); top VDD 2.88%, VSS 2.91% (T4); the top's new grid reads 1.64% and 1.27% on our own estimate, not sign-off's (G1) | S3, S1, T4, G1 |
-| SRAM clock lead | 20 to 35 ps at FF (plan) | root +12.9 to +35.2 ps, 2 of 10 outside (S3); group -71.5 to -10.4 ps (S1), +24.4 to +32.1 ps at the tree stage (S2) | S2, S1, `make clock-report-LEVEL` |
-| Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,293 + 1,293 (S1), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S1, T4, `make scan-shift-LEVEL` |
+| Static IR drop | 1.0% per partition, 2.0% top | root VDD 0.26%, VSS 0.28% (S3); group 0.54% (S4); top VDD 2.88%, VSS 2.91% (T4); the top's new grid reads 1.64% and 1.27% on our own estimate, not sign-off's (G1) | S3, S4, T4, G1 |
+| SRAM clock lead | 20 to 35 ps at FF (plan) | root +12.9 to +35.2 ps, 2 of 10 outside (S3); group +6.0 to +28.9 ps, 6 of 10 under the band (S4) | S3, S4, `make clock-report-LEVEL` |
+| Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83%) with the test-mode bypass run | V2 |
 | Cells | about 125,000 | 196,082 standard cells at the end of layout (group 37,337 four times, root 24,011, top 22,723), most of the excess hold and clock buffers; the root now ends at 25,001 with 1,200 hold buffers (S3) | S1, T4, S3 |
-| Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group 1 violation, no marker and no short after fifteen rounds (D1); top no router violation after six rounds (T6), 203 shorts at T4 and 1,153 DRC markers at T3, not run since | S3, D1, T6, T4, T3 |
+| Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group no router violation, no DRC marker in the sampled windows, LVS passes (S4); top no router violation after six rounds (T6), 203 shorts at T4 and 1,153 DRC markers at T3, not run since | S3, S4, T6, T4, T3 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
 the SRAMs rest on typical-only views with a 10% derate and are estimates.
