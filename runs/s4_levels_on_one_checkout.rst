@@ -1,0 +1,104 @@
+S4: every level on one checkout, stage by stage
+===============================================
+
+S4 is not a ``make signoff`` from a clean checkout. It builds every level in
+one checkout of main that was brought forward as the fixes below landed,
+and restarts each level from the stage that a fix changed, so that each
+level's database was made by the scripts committed for that stage. Every
+level ran with 5 to 7 threads beside the others. The checkout's build
+folder starts empty apart from the group's synthesis to tree stage, copied
+from run G4, whose scripts for those stages are unchanged.
+
+Group
+-----
+
+The group of G4 (entry 3 not stored) was routed again from its tree stage
+with the macro-edge obstructions of run R4, which block 20 M3 and 10 M2
+strips there::
+
+    [INFO FLW-0330] Tracks beside the macros: 20 strips blocked on M3.
+    [INFO FLW-0330] Tracks beside the macros: 10 strips blocked on M2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The detailed router went 20,223 / 7,740 / 7,466 / 994 / 336 / 135 / 56 / 16
+/ 10 / 10 / 9 / 7 / 7 / 0 in 14 rounds. The route repair stage found
+-41.3 ps of setup on its extraction (29 endpoints at the SRAM address pins),
+resized 33 cells, put in 14 hold buffers and routed the 86 changed nets in
+six rounds (568 / 71 / 50 / 5 / 5 / 0).
+
+The first sign-off of that database failed on two faults of the flow, both
+fixed in the fill step (``flow/scripts/pre_fill.tcl``):
+
+* The ECO spares' tie cells and their nets had the same names, so Yosys
+  stopped on the final netlist, and the equivalence, RTL, structure,
+  crossings, gate simulation, power and IR checks could not run::
+
+    ERROR: Cannot add cell `\eco_spare_tie_0' because a signal with the same name was already created
+
+  The 22 nets had no parasitics for the same reason.
+* LVS found 266 n-wells without a tap. The ECO room's three blockage
+  strips (x 63.0 to 74.0 um) cut each row of the entry-match region into
+  pieces shorter than the tap spacing, and no filler went into the strips.
+
+The fill step now releases the room's strips before filler placement (the
+ECO removes fillers anyway) and renames any net named like an instance.
+The stage was run again on the same routed database, with the same
+repair::
+
+    [INFO FLW-0340] ECO room: 3 blockage strips released for fill.
+    [INFO FLW-0341] Net names: 22 nets named like an instance renamed.
+
+.. figure:: img/lpm_group_s4_final.png
+
+   S4's routed group: the macro columns at the west and east edges, the
+   logic column between them, the pins at the foot.
+
+Sign-off of the group after the fill step was run again::
+
+    SIGNOFF PASS lpm_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lpm_group``
+     - S1 (last sign-off)
+     - S4
+   * - Setup at SS
+     - -72.7 ps, 180 endpoints
+     - +4.2 ps
+   * - Hold at FF / TT / SS
+     - +2.1 ps at FF
+     - +9.5 / +16.1 / +24.2 ps
+   * - Port skew (41.65 ps)
+     - 62.6 ps
+     - 34.7 ps
+   * - Register clock slew (60 ps)
+     - 124 ps on 2 pins
+     - 47.1 ps
+   * - Router violations, DRC markers (sampled), LVS
+     - 8,820, 264, 502 shorts
+     - 0, 0 (76 of 377 windows), pass
+   * - Static drop (1.0%)
+     - VDD 0.49%, VSS 0.37%
+     - 0.54%
+   * - Placed cells, hold buffers
+     - 37,337
+     - 28,521, 1,352
+   * - Routed wire
+     - not recorded
+     - 576,188 um
+   * - Power (sign-off's activity)
+     - not recorded
+     - 81.2 mW, 73.6 mW of it in the macros
+
+The own checks on the same database: ``make targets-lpm_group`` passes
+(starting utilization 51.1% against 52% within one point, SLVT 1.3%),
+``make scan-shift-lpm_group`` passes (two chains of 1,189 flops), and
+``make clock-report-lpm_group`` fails on the SRAM clock lead::
+
+    Macro clock lead: 6.0 to 28.9 ps over 10 macros, band 20.0 to 35.0 ps: FAIL, 6 outside
+
+At the tree stage the leads were +25.9 to +30.9 ps on placement estimates.
+The routed clock wires to the macros' pins add their delay to the macros
+and not to the registers, and nothing after the tree stage corrects the
+lead. Hold passes at every corner.
