@@ -99,6 +99,6 @@ The own checks on the same database: ``make targets-lpm_group`` passes
     Macro clock lead: 6.0 to 28.9 ps over 10 macros, band 20.0 to 35.0 ps: FAIL, 6 outside
 
 At the tree stage the leads were +25.9 to +30.9 ps on placement estimates.
-The routed clock wires to the macros' pins add their delay to the macros
-and not to the registers, and nothing after the tree stage corrects the
-lead. Hold passes at every corner.
+Where the routed clock lost the difference has not been traced, and
+nothing after the tree stage measures or corrects the lead. Hold passes at
+every corner.
