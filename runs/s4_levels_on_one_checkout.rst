@@ -102,3 +102,35 @@ At the tree stage the leads were +25.9 to +30.9 ps on placement estimates.
 Where the routed clock lost the difference has not been traced, and
 nothing after the tree stage measures or corrects the lead. Hold passes at
 every corner.
+
+Root
+----
+
+The root was built from synthesis in the same checkout, with the
+macro-edge obstructions. Its tree stage first stopped::
+
+    Error: cts.tcl, 90 SRAM clock taps: no clock at command_row[3]$_DFFE_PP_/CLK at corner fast
+
+The port-leaf step feeds a leaf buffer anew from the free-running tree,
+and one of the nets it tried was that leaf's own output, a loop that left
+the leaf's registers without a clock. The clock taps now never tap the net
+that the fed buffer drives or any net behind it. With that fix the tree
+stage passed, but worse than S3's on the same RTL: SRAM leads 25.9 to
+49.6 ps at FF (S3 24.9 to 33.1), port registers up to 39.5 ps off the mean
+(S3 23.4), and -123.9 ps of setup before the repair (S3 -63.1). The
+placement before it differs from S3's only by the tie cells that macro
+placement now leaves to the global placer.
+
+The detailed router ended at 10 violations after 21 rounds (17,942 /
+7,176 / ... / 11 / 11 / 10). The route repair stage resized 33 cells for
+setup (-3.2 to +10.5 ps) and put in 16 hold buffers (-14.1 to +3.1 ps,
+short of its 10 ps margin), and its router then stopped at once::
+
+    [ERROR DRT-1231] Pin u_array/hold_row\[4\]$_DFF_P_/SE does not have access point
+
+The stage now routes such a pin's net again and restarts the router in
+the same session. Here the restarted router began at 2,116 violations and
+ended at 931 after eight rounds, so the restart in the same session does
+not recover the routing. We stopped the root there. S4 signs off the root
+of run R3 instead (S3's root with the route repair stage), which the top
+was also built on.
