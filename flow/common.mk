@@ -87,6 +87,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # are enough for the changed nets (the root's went 548 to 1 in six, run
 # R3), and they bound the time where the first routing has not converged.
 export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/pre_fill.tcl
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_fix.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 5
 export ROUTE_REPAIR_HOLD_MARGIN = 10
 export ROUTE_REPAIR_END_ITERATION = 7

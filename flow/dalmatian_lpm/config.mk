@@ -101,6 +101,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # Setup and hold are repaired again on the extracted routing, and only the
 # changed nets are routed again (flow/scripts/route_repair.tcl, run R3).
 export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/pre_fill.tcl
+export POST_FILLCELL_TCL = $(TOP_SCRIPTS)/route_fix.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 5
 export ROUTE_REPAIR_HOLD_MARGIN = 10
 export ROUTE_REPAIR_END_ITERATION = 7
