@@ -134,3 +134,54 @@ ended at 931 after eight rounds, so the restart in the same session does
 not recover the routing. We stopped the root there. S4 signs off the root
 of run R3 instead (S3's root with the route repair stage), which the top
 was also built on.
+
+Top
+---
+
+The top was started from synthesis at 13:22 on early views: the group's
+from G4's routed database before its repair stage, and the root's from
+R3's final database. Its tree stage balanced the trunk at FF::
+
+    [INFO FLW-0133] Clock trunk: u_group1 behind 11 equalizing buffers, port registers at 368.3 ps (fast)
+    [INFO FLW-0131] Clock trunk: u_group1 at slow, pin 305.0 ps, port registers 572.5 ps, 526 strip registers facing it 517.7 ps
+
+At SS the groups behind many equalizing buffers come late: ``u_group1``'s
+port registers 55 ps after the strip registers that face them. The
+global-route stage's repair ended at -39.2 ps of hold after 3,020 rounds,
+on the update engine into ``u_group1``'s update station (RSZ-0064). The
+detailed router reached no violation in seven rounds (7,658 / 690 / 420 /
+11 / 5 / 5 / 0). The run was held there until the group's final views
+were written, and the route repair stage then ran on them and on R3's root
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dalmatian_lpm``, route repair's extraction
+     - Before
+     - After
+   * - Setup, functional case, SS
+     - -20.7 ps
+     - +5.3 ps (4 cells resized)
+   * - Hold, test controls free, FF
+     - -37.4 ps
+     - +10.1 ps (52 hold buffers)
+
+Its router stopped in the second round on a pin that the repair had not
+touched::
+
+    [ERROR DRT-1231] Pin u_update_engine.copy_data\[29\]$_DFF_P_/D does not have access point
+    [WARNING FLW-0323] Route repair: u_update_engine.copy_data\[29\]$_DFF_P_/D had no access point, so cmd_data\[29\] is routed again.
+
+The restart in the same session went 1,021 / 311 / 298 / 148 and then held
+148 violations for five rounds, 129 of them on clock nets against the
+supply rails, all at x 320 to 380 um near the strip's clock root. The
+route fix (``flow/scripts/route_fix.tcl``) then routed the 86 nets of those
+violations again from new guides, to no violation (516 / 38 / 4 / 2 / 2 /
+0). In S4 it ran on the repair stage's database through ``make run``, and
+the fill stage now runs it as ``POST_FILLCELL_TCL``.
+
+When the finish was started, make ran the top's synthesis again, because
+the group's new Liberty view is one of its inputs. The later stages were
+kept by their dates. The sign-off's equivalence check compares that
+netlist with the layout.
