@@ -4,6 +4,7 @@
     "build/eco/src/rtl/lpm_pkg.sv",
     "build/eco/src/rtl/lpm_sync.sv",
     "build/eco/src/rtl/lpm_clock_gate.sv",
+    "build/eco/src/rtl/lpm_register_copy.sv",
     "build/eco/src/rtl/lpm_sram_bucket.sv",
     "build/eco/src/rtl/lpm_sram_node.sv",
     "build/eco/src/rtl/lpm_bank_scheduler.sv",
