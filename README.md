@@ -53,38 +53,34 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
 
 ## Open items
 
-- Group routing: the logic column's vertical tracks are used nearly to
-  their number in the middle rows, where the update hold registers gather
-  the read data of all ten macros (run D2). The router needs all 21 rounds
-  and more (S3), and settings alone only move the overflow. Taking the
-  hold registers' gather out of the column changes their specified
-  behaviour in test mode and has not been done.
-- Root: S3's last router violation was a via on an M3 track 27 nm from a
-  macro edge, where only wires fit (S3, R3). Routing obstructions on such
-  tracks removed it, but a full reroute with them ended on five M3
-  markers at the grid's via stacks in the east logic column (R4).
-  The flow now repairs setup and hold on the extracted routing before fill,
-  and on a copy of S3's root that stage brought sign-off setup to +3.5 ps
-  and hold to +2.7 ps, with every other check passing but routing (R3).
-  The root has not been rebuilt with the stage by `make signoff`.
-- Top (T6, on an early group view): setup -31.0 ps, hold -29.6 ps, port
-  skew 48.5 ps, clock slew 77.7 ps on 15 pins, 146 pins over the slew
-  limit. The strip tree still starts behind 6 buffers and needs 3,718 hold
-  buffers. The scan-tree naming fault that broke its parasitics, power and
-  IR checks is fixed, and the top has not been rebuilt with it.
-- Flat timing has not run since T3, and the top's DRC and LVS not since T4
-  and T3.
-- SRAM clock lead: 2 of the root's 10 macros outside the band (S3).
-- Static IR drop at the top: the new grid (G1) is not signed off.
-- The top-level mutant check catches 25 of 30 against 26 (V2). The five
-  left change no output under any input the interface allows.
-- The disable-bit ECO: patches, bench runs and the ECO stage are in
-  `eco/` and `mk/eco.mk`, the group places spares in the entry-match
-  region and keeps the rebuilt bit (E3). No group built with the kept bit
-  has been routed, so the ECO has not run on one.
-- The cell count is well over the estimate, mostly from hold buffers, the
-  SRAM test bypass (two gates a bit) and the buffers on the macros' write
-  data (about 8,600 cells of the group's SRAM wrappers, S3).
+- Root: R3's root passes every check but routing (SIGNOFF OPEN, 27
+  checks), with one M2 spacing at a macro pin (`g_macro[8]`). The
+  macro-edge obstructions of run R4 remove it when the net is routed
+  again, but the root has not been rebuilt with them to a clean end. The
+  root built from synthesis in run S4 came out of its tree stage worse
+  than S3's and was stopped.
+- Route repair: when the router stops on a pin without an access point
+  (DRT-1231), the stage restarts it in the same session, and that restart
+  did not converge (root 931 violations, top 148, run S4). The route fix
+  after fill cleared the top's.
+- Top (S4): setup -4.7 ps on 5 request inputs, port skew 49.9 ps, register
+  clock slew 97.9 ps at TT on 49 pins, 137 pins over the signal slew limit,
+  and the group's LEF view changed after the top was routed. Hold, IR drop,
+  LVS and routing pass. The trunk brings `u_group1`'s port registers 55 ps
+  after the strip's at SS, while it is balanced at FF.
+- The top-level mutant check catches 26 of 30 only when its proof of
+  mutant 28 finishes within a minute. With other jobs beside it, four of
+  five runs counted 25 of 30, so CI runs that check last and alone.
+- Flat timing has not run since T3.
+- SRAM clock lead after routing: group 6 of 10 macros under the band, root
+  3 of 10 outside (S4).
+- The disable-bit ECO was laid out on S4's signed-off group: 84 cells,
+  every instance in place, the patched netlist equal to the ECO's
+  synthesis on 5,231 endpoints, and one M3 spacing at a via stack left
+  by its detailed routing. Its sign-off is in part (see run S4), and the
+  ECO'd top has not been built.
+- The cell count is over the estimate, mostly from hold buffers, the SRAM
+  test bypass and the buffers on the macros' write data.
 
 ## Layout of the repository
 
