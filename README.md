@@ -10,7 +10,7 @@ partition (`lpm_group`, 10 SRAMs of 64x256 each). Every bank is read
 through a coded array of four data banks and six XOR sum banks, so any
 four reads finish in every cycle.
 
-![Routed top level (run T6): the root and four groups over the strip that carries the top's logic](runs/img/dalmatian_lpm_t6_final.png)
+![Routed top level (run S4): the root and four groups, shown by their outlines, over the strip that carries the top's logic](runs/img/dalmatian_lpm_s4_final.png)
 
 **Status: not signed off.** The RTL is frozen (specification, RTL freeze),
 with three changes since: each SRAM has its own copies of the command
@@ -28,11 +28,11 @@ stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root +3.5 ps with the flow's repair on S3's routed root (R3), -22.7 ps without (S3); group +4.2 ps (S4); top -31.0 ps (14 endpoints, T6, on an early group view) | R3, S3, S4, T6 |
-| Hold | 8 ps uncertainty | root +2.7 ps at FF with the repair (R3), -10.1 ps at SS on the update input ports without (S3); group +9.5 ps at FF (S4); top -29.6 ps at FF on 39 endpoints (T6, on an early group view); the top's new tree on S1's views leaves -24.5 ps on 6 endpoints after the global route's repair (T5, estimate) | R3, S3, S4, T6, T5 |
+| Core clock, setup at SS | 833 ps | root +3.5 ps with the flow's repair on S3's routed root (R3), -22.7 ps without (S3); group +4.2 ps (S4); top -4.7 ps on 5 request inputs (S4) | R3, S3, S4 |
+| Hold | 8 ps uncertainty | root +2.7 ps at FF with the repair (R3), -10.1 ps at SS on the update input ports without (S3); group +9.5 ps at FF (S4); top +11.3 ps at FF (S4) | R3, S3, S4 |
 | Flat timing across levels | setup and hold met, partition port budgets | func SS setup -180 ps (1,838 endpoints), FF hold -55 ps (196 endpoints), 31 port budgets over | T3, `make flat-sta` |
-| Port skew at port registers | 41.65 ps | root 24.8 ps (S3); group 34.7 ps (S4) | S3, S4 |
-| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 47.1 ps (S4); top 77.7 ps, 15 pins over (T6) | S3, S4, T6, `make clock-report-LEVEL` |
+| Port skew at port registers | 41.65 ps | root 24.6 ps (R3's root, S4); group 34.7 ps (S4); top 49.9 ps at FF on 2 of 315 (S4) | S4 |
+| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 47.1 ps (S4); top 97.9 ps, 49 pins over (S4) | S3, S4, `make clock-report-LEVEL` |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
 | SLVT share | at most 35% | root 3.3% (S3), group 1.3% (S4), top 0% (T3) | S3, S4, T3, `make targets-LEVEL` |
@@ -40,13 +40,13 @@ stands in `signoff/pending` with its figure.
 | Outline | frozen: top 223,000 um2, group 37,550 um2, root 31,950 um2 | top 677.376 x 329.130 um (222,945 um2, aspect 2.06); group 129.438 x 290 um; root 110.160 x 290 um (31,946 um2, S2) | T3, S2, `make targets-dalmatian_lpm` |
 | Channels | at most 12 um | 10.098 to 10.368 um | T6, `make targets-dalmatian_lpm` |
 | M7 kept for the chip | a third of the tracks | 6,750 of 10,584 tracks free (63.8%) with the current grid, no M7 shape in the 56 reserved stripes | T6, `make targets-dalmatian_lpm` |
-| Static IR drop | 1.0% per partition, 2.0% top | root VDD 0.26%, VSS 0.28% (S3); group 0.54% (S4); top VDD 2.88%, VSS 2.91% (T4); the top's new grid reads 1.64% and 1.27% on our own estimate, not sign-off's (G1) | S3, S4, T4, G1 |
+| Static IR drop | 1.0% per partition, 2.0% top | root VDD 0.26%, VSS 0.28% (S3); group 0.54% (S4); top VDD 1.59%, VSS 1.21% on G1's grid and bumps (S4) | S3, S4 |
 | SRAM clock lead | 20 to 35 ps at FF (plan) | root +12.9 to +35.2 ps, 2 of 10 outside (S3); group +6.0 to +28.9 ps, 6 of 10 under the band (S4) | S3, S4, `make clock-report-LEVEL` |
 | Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83%) with the test-mode bypass run | V2 |
 | Cells | about 125,000 | 196,082 standard cells at the end of layout (group 37,337 four times, root 24,011, top 22,723), most of the excess hold and clock buffers; the root now ends at 25,001 with 1,200 hold buffers (S3) | S1, T4, S3 |
-| Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group no router violation, no DRC marker in the sampled windows, LVS passes (S4); top no router violation after six rounds (T6), 203 shorts at T4 and 1,153 DRC markers at T3, not run since | S3, S4, T6, T4, T3 |
+| Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group no router violation, no DRC marker in the sampled windows, LVS passes (S4); top no router violation and no short (S4), DRC not yet judged on S4 | S3, S4 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
 the SRAMs rest on typical-only views with a 10% derate and are estimates.
