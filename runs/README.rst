@@ -393,3 +393,53 @@ without taps and macros.
      - 3 router after the first routing, 7 in the repair's fourth round
      - 31,943 (global route)
      - `The group without entry 3 <g4_group_stored_entries.rst>`_
+   * - S4
+     - ``lpm_group``, entry 3 not stored
+     - sign-off, SIGNOFF PASS
+     - +4.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 router, 0 DRC (sampled), LVS passes
+     - 28,521
+     - `Every level on one checkout <s4_levels_on_one_checkout.rst>`_
+   * - S4
+     - ``lpm_root``, R3's database
+     - sign-off, SIGNOFF OPEN
+     - +3.5
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 1 router, 0 DRC (sampled), LVS passes
+     - 25,061
+     - `Every level on one checkout <s4_levels_on_one_checkout.rst>`_
+   * - S4
+     - ``lpm_root`` from synthesis
+     - route repair, stopped
+     - +10.5 (repair's extraction)
+     - 
+     - +3.1 (repair's extraction)
+     - 0
+     - 931 router after the restart
+     - not recorded
+     - `Every level on one checkout <s4_levels_on_one_checkout.rst>`_
+   * - S4
+     - ``dalmatian_lpm`` on S4's group and R3's root
+     - sign-off, FAIL
+     - -4.7
+     - -12
+     - +11.3 (FF)
+     - 0
+     - 0 router, LVS passes, DRC see record
+     - not recorded
+     - `Every level on one checkout <s4_levels_on_one_checkout.rst>`_
+   * - S4
+     - ``lpm_group`` with the disable-bit ECO
+     - ECO stage and sign-off
+     - -235.3
+     - -8,711
+     - see record
+     - 0
+     - 1 router
+     - 28,605
+     - `Every level on one checkout <s4_levels_on_one_checkout.rst>`_
