@@ -438,8 +438,8 @@ without taps and macros.
      - ECO stage and sign-off
      - -235.3
      - -8,711
-     - see record
+     - +9.3 (FF)
      - 0
-     - 1 router
-     - 28,605
+     - 1 router, LVS passes
+     - not recorded
      - `Every level on one checkout <s4_levels_on_one_checkout.rst>`_
