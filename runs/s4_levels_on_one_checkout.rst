@@ -185,3 +185,77 @@ When the finish was started, make ran the top's synthesis again, because
 the group's new Liberty view is one of its inputs. The later stages were
 kept by their dates. The sign-off's equivalence check compares that
 netlist with the layout.
+
+The top's sign-off ran on S4's group and R3's root (``-j 8``, recorded).
+Its hold now passes at every corner, as do IR drop on G1's grid and bump
+points, LVS, routing, equivalence and the function checks but mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dalmatian_lpm``
+     - T6 (early group view)
+     - S4
+   * - Setup at SS
+     - -31.0 ps, 14 endpoints
+     - -4.7 ps, 5 endpoints, pipe request inputs into the request stage
+   * - Hold at FF / TT / SS
+     - -29.6 ps at FF
+     - +11.3 / +23.7 / +37.4 ps
+   * - Port skew (41.65 ps)
+     - 48.5 ps
+     - 49.9 ps at FF on 2 of 315, 43.1 ps at SS on 1
+   * - Register clock slew at TT (60 ps)
+     - 77.7 ps on 15 pins
+     - 97.9 ps on 49 pins, the group feet's merge stations
+   * - Signal pins over 320 ps at SS
+     - 146, worst 405 ps
+     - 137, worst 459 ps
+   * - Static drop (2.0%)
+     - not run (netlist fault)
+     - VDD 1.59%, VSS 1.21%
+   * - Router violations, LVS
+     - 0, not run
+     - 0, passes
+   * - Mutants (26 of 30)
+     - 
+     - 25 of 30, the proof of mutant 28 did not finish
+
+The group's LEF view was written again after the top was routed, and the
+macro check finds 12 differences from the view in the top's database, all
+obstructions (LVTN, LVTP, RVTN, RVTP, SLVTN and others).
+
+ECO
+---
+
+The disable-bit ECO ran on S4's signed-off group (``make eco-layout``,
+then the new ``make eco-finish``). Its first try stopped at once::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net entry_disable_rebuilt\[2\]
+
+The stage now frees the kept nets before the patch connects to them. With
+the bit kept, the patch is the fold alone: 72 AND2 and 12 INV, 84 cells,
+against 168 in run E2. The frozen checks hold::
+
+    ECO instances: 31957 at start, 0 moved, 84 added, 0 removed, 100.00% in place
+    ECO outline unchanged: 1
+    ECO pins unchanged: 1
+    patch check: 5231 endpoints, 0 missing, 0 differ
+
+The router went 2,911 / 531 / 420 / 137 / 28 / 21 / 21 and then held one
+violation to its end (85 min in all), an M3 spacing between
+``bucket_data[593]`` and VSS at (77.03, 102.60) um, beside the same supply
+strap as G4's three.
+
+The ECO's sign-off passes equivalence, LVS, the frozen checks, hold
+(+9.3 ps at FF), clocks and power, and fails setup::
+
+    fail setup/func/SS: -0.23528 ns (at least 0), u_array/g_macro[9].g_bucket.u_sram/u_macro/rd_out[127] to entry_length[0][10]$_DFF_P_/D; 69 of 6748 endpoints miss, by 8.711 ns in all
+
+The kept disable-bit nets have no load in the frozen group, so nothing
+timed or sized their rebuild gates, and the ECO's repair may touch only
+the new cells. The fold therefore starts from slow gates, 235 ps short at
+SS, against the 30 ps of slack that the plan keeps on that path (Design
+review, R4). 14 pins of the new cells are over the slew limit. The RTL and
+mutant checks could not run, because the ECO's design list lacked
+``lpm_register_copy.sv``, which is now added.
