@@ -222,8 +222,8 @@ points, LVS, routing, equivalence and the function checks but mutants:
      - 25 of 30, the proof of mutant 28 did not finish
 
 The group's LEF view was written again after the top was routed, and the
-macro check finds 12 differences from the view in the top's database, all
-obstructions (LVTN, LVTP, RVTN, RVTP, SLVTN and others).
+macro check finds 12 differences from the view in the top's database,
+among them the obstructions on LVTN, LVTP, RVTN, RVTP and SLVTN.
 
 ECO
 ---
