@@ -3,13 +3,13 @@ Dalmatian-LPM closure
 
 Dalmatian-LPM is built as three levels: the root stage partition
 ``lpm_root``, the bucket group partition ``lpm_group``, placed four times,
-and the top level ``dalmatian_lpm``, built on the views of both. Every level
-has been routed to GDS and judged whole by the sign-off command, and none
-passes. ``make signoff`` has run three times from a clean checkout. Run S1
-signed off both partitions and stopped in the global route of the top. Runs
-S2 and S3 routed and signed off the root, and their group was in detailed
-routing for most of the run. The top was routed on S3's partitions in run
-T6. Flat timing across the levels has run once, in run T3.
+and the top level ``dalmatian_lpm``, built on the views of both. In run S4
+the group passes sign-off. The root passes every check but one router
+violation at a macro pin, and the top misses setup by 4.7 ps with port
+skew, clock slew and signal slew open. ``make signoff`` has run three times
+from a clean checkout (S1 to S3). S4 built every level in one checkout,
+each restarted from the stage that a fix changed. Flat timing across the
+levels has run in T3 and S4.
 
 Setup slack is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
 uncertainty, and hold slack at the corner named. Figures on paths through the
@@ -140,6 +140,17 @@ Open are the router violations, the SRAM lead of 2 macros, and a rebuild
 by ``make signoff`` with the stage. S3's last router violation, a via on a
 track too close to a macro edge, is removed by routing obstructions on such
 tracks, and a full reroute with them ended on five other markers (run R4).
+
+S4 signed off R3's root (S3's database with the route repair stage) in the
+current checkout: SIGNOFF OPEN, 27 checks passing, setup +3.5 ps, hold
++2.7 ps at FF, port skew 24.6 ps, clock slew 58.9 ps, drop 0.28%, and one
+router violation, the M2 spacing at ``g_macro[8]``'s pin. The root's own
+checks pass but the SRAM lead (12.4 to 35.4 ps at FF, 3 outside). The
+macro-edge obstructions of run R4 clear that violation when its net is
+routed again, but R3's database predates them. The root built from
+synthesis in S4 with them came out of the tree stage worse than S3's, and
+its route repair stopped on a pin without an access point. The restart in
+the same session did not recover (931 violations), so it was not used.
 
 lpm_group
 ---------
@@ -272,12 +283,16 @@ the global route of S1. Open are detailed routing and sign-off of the S2
 database, setup with the copies, the read-back output budget, and the
 views for the top.
 
-The disable-bit ECO (run E2) was tried on S1's routed group. The patch is
-168 cells, because synthesis swept the rebuilt bit 63, and it misses setup
-by 175.7 ps on placement estimates. Its detailed routing did not finish.
-Keeping the rebuilt bit 63 in the frozen layout would leave an 84-gate
-fold, which cost 17.5 ps in the trial. No layout with that keep has been
-built.
+The disable-bit ECO (run E2) was first tried on S1's routed group, where
+synthesis had swept the rebuilt bit 63 and the patch took 168 cells. The
+group now keeps that bit (run E3). On S4's signed-off group the patch is
+the 84-gate fold, every instance stays in place, and the ECO's netlist
+equals its synthesis on 5,231 endpoints. Its sign-off misses setup by
+235 ps at SS on 69 endpoints, because the kept nets' rebuild gates have no
+load in the frozen group and were never timed, and the ECO may size only
+its own cells. One router violation is left beside a supply strap. Timing
+the kept nets at freeze, or letting the ECO size their rebuild gates in
+place, is the open step.
 
 dalmatian_lpm
 -------------
