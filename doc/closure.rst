@@ -453,6 +453,20 @@ stations, port skew and clock slew at the update stations, the hold buffers
 and the 6 buffers ahead of the strip's tree, the drop at sign-off, DRC and
 LVS, and the mutant bar.
 
+S4 built the top on the group's routed views before its repair stage and
+R3's root, and ran the route repair stage on the final views. The stage
+closed setup and hold on its extraction (-20.7 to +5.3 ps, -37.4 to
++10.1 ps), and the route fix after fill cleared the 148 router violations
+that the router's restart left at the clock root. At sign-off hold passes
+at every corner (+11.3 ps at FF), and so do IR drop (VDD 1.59%, VSS 1.21%
+on G1's grid), LVS and routing. Open are setup (-4.7 ps on 5 request
+inputs), port skew (49.9 ps at FF), register clock slew (97.9 ps at TT on
+49 pins at the merge stations), 137 pins over the signal slew limit, the
+group LEF view that changed after the top was routed, and the top's
+mutant bar. The trunk balances the groups at FF, and ``u_group1``'s port
+registers then come 55 ps after the strip's at SS, behind 11 equalizing
+buffers.
+
 Flat timing
 -----------
 
