@@ -150,7 +150,7 @@ macro-edge obstructions of run R4 clear that violation when its net is
 routed again, but R3's database predates them. The root built from
 synthesis in S4 with them came out of the tree stage worse than S3's, and
 its route repair stopped on a pin without an access point. The restart in
-the same session did not recover (931 violations), so it was not used.
+the same process did not recover (931 violations), so it was not used.
 
 lpm_group
 ---------

@@ -129,8 +129,8 @@ short of its 10 ps margin), and its router then stopped at once::
     [ERROR DRT-1231] Pin u_array/hold_row\[4\]$_DFF_P_/SE does not have access point
 
 The stage now routes such a pin's net again and restarts the router in
-the same session. Here the restarted router began at 2,116 violations and
-ended at 931 after eight rounds, so the restart in the same session does
+the same process. Here the restarted router began at 2,116 violations and
+ended at 931 after eight rounds, so the restart in the same process does
 not recover the routing. We stopped the root there. S4 signs off the root
 of run R3 instead (S3's root with the route repair stage), which the top
 was also built on.
@@ -173,7 +173,7 @@ touched::
     [ERROR DRT-1231] Pin u_update_engine.copy_data\[29\]$_DFF_P_/D does not have access point
     [WARNING FLW-0323] Route repair: u_update_engine.copy_data\[29\]$_DFF_P_/D had no access point, so cmd_data\[29\] is routed again.
 
-The restart in the same session went 1,021 / 311 / 298 / 148 and then held
+The restart in the same process went 1,021 / 311 / 298 / 148 and then held
 148 violations for five rounds, 129 of them on clock nets against the
 supply rails, all at x 320 to 380 um near the strip's clock root. The
 route fix (``flow/scripts/route_fix.tcl``) then routed the 86 nets of those

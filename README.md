@@ -60,7 +60,7 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   root built from synthesis in run S4 came out of its tree stage worse
   than S3's and was stopped.
 - Route repair: when the router stops on a pin without an access point
-  (DRT-1231), the stage restarts it in the same session, and that restart
+  (DRT-1231), the stage restarts it in the same OpenROAD process, and that restart
   did not converge (root 931 violations, top 148, run S4). The route fix
   after fill cleared the top's.
 - Top (S4): setup -4.7 ps on 5 request inputs, port skew 49.9 ps, register
