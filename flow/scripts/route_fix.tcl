@@ -9,23 +9,8 @@ if { [ord::get_db_block] eq "NULL" } {
 }
 set block [ord::get_db_block]
 
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-set violating [dict create]
-if { [file exists $report] } {
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    foreach { match name } [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if { $net eq "NULL" } {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
-        dict set violating [$net getName] $net
-      }
-    }
-  }
-  close $stream
-}
+source [file join [file dirname [info script]] route_violations.tcl]
+set violating [route_violation_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt]
 utl::info FLW 350 "Route fix: [dict size $violating] nets with violations routed again."
 
 if { [dict size $violating] > 0 } {

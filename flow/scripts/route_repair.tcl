@@ -82,23 +82,10 @@ utl::info FLW 320 "Route repair: [llength $changed] cells new, resized or moved.
 # The nets that the first detailed routing left with violations are routed
 # again with the changed ones. In run G4 the router held three M3 spacings
 # to the supply's via stacks for eight rounds without moving the net.
-set violating [dict create]
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-if { [file exists $report] } {
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    foreach { match name } [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if { $net eq "NULL" } {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] } {
-        dict set violating [$net getName] $net
-      }
-    }
-  }
-  close $stream
-}
+source [file join [file dirname [info script]] route_violations.tcl]
+set violating [dict filter [route_violation_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt] script { name net } {
+  expr {[$net getSigType] eq "SIGNAL"}
+}]
 utl::info FLW 322 "Route repair: [dict size $violating] nets with violations routed again."
 
 # WIRES OF THE CHANGED NETS
