@@ -115,7 +115,7 @@ rumur (Debian package `rumur`).
 | `make model` | both Murphi models (outside CI) |
 | `make flow-LEVEL-STAGE` | one level's flow up to a stage, for example `flow-lpm_group-place` |
 | `make check-floorplan-lpm_group` | floorplan and scan targets on the placed database |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on each and the own checks; one verdict a level (hours, outside CI) |
+| `make signoff` | every level rebuilt to GDS with the group's ECO, the sign-off command on each and the own checks; one verdict a level (hours, outside CI) |
 | `make abstracts` | the partitions' LEF and Liberty views, one session a corner |
 | `make handoff`, `make handoff-LEVEL`, `make handoff-eco`, `make handoff-selftest` | every level's views for chip integration in `build/handoff/frozen` and the ECO'd group's in `build/handoff/eco` (GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode, pin order, port budgets), and the budget generator's failure on bad inputs |
 | `make scan-shift-LEVEL`, `make scan-shift-selftest` | scan shift simulation through every chain of a level's final netlist, and its failure on a shortened and a broken chain |
@@ -123,4 +123,4 @@ rumur (Debian package `rumur`).
 | `make clock-report-LEVEL` | insertion delay, skew, clock pin slew and SRAM clock lead at each corner and mode |
 | `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels with every level's netlist and parasitics |
 | `make bumps` | the top's bump feed points for static IR drop |
-| `make eco-bench`, `make eco-synth`, `make eco-layout`, `make eco-timing` | the ECO patches applied to a copy, its bench, synthesis, layout stage on the group's routed database, and timing |
+| `make eco-bench`, `make eco-synth`, `make eco-layout`, `make eco-finish`, `make eco-timing`, `make scan-shift-lpm_group_eco` | the ECO patches applied to a copy, its bench, synthesis, layout stage on the group's routed database, final report and GDS, timing, and scan shift simulation |
