@@ -259,3 +259,19 @@ SS, against the 30 ps of slack that the plan keeps on that path (Design
 review, R4). 14 pins of the new cells are over the slew limit. The RTL and
 mutant checks could not run, because the ECO's design list lacked
 ``lpm_register_copy.sv``, which is now added.
+
+Flat timing
+-----------
+
+``make flat-sta`` on the three sign-off netlists and their parasitics::
+
+    flat_sta: FAIL (func slow: setup -0.037 ns, hold 0.017 ns, 17 findings; func fast: setup 0.208 ns, hold -0.005 ns, 1 findings; shift fast: setup 0.657 ns, hold -0.005 ns, 1 findings)
+
+Of the partition port budgets 16 are over, worst ``u_group3``'s ``fwd_*``
+inputs (0.482 ns against 0.300 ns), the ``scan_in*`` inputs of every
+partition (up to 0.497 ns against 0.250 ns) and the read-back outputs of
+the root and ``u_group3`` (0.503 and 0.554 ns against 0.500 ns). T3 had
+-180 ps of setup and 31 budgets over.
+
+Not run in S4: ``make signoff`` from a clean checkout, the ECO'd top, and
+the ECO's RTL and mutant checks with the corrected design list.

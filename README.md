@@ -30,7 +30,7 @@ stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | Core clock, setup at SS | 833 ps | root +3.5 ps with the flow's repair on S3's routed root (R3), -22.7 ps without (S3); group +4.2 ps (S4); top -4.7 ps on 5 request inputs (S4) | R3, S3, S4 |
 | Hold | 8 ps uncertainty | root +2.7 ps at FF with the repair (R3), -10.1 ps at SS on the update input ports without (S3); group +9.5 ps at FF (S4); top +11.3 ps at FF (S4) | R3, S3, S4 |
-| Flat timing across levels | setup and hold met, partition port budgets | func SS setup -180 ps (1,838 endpoints), FF hold -55 ps (196 endpoints), 31 port budgets over | T3, `make flat-sta` |
+| Flat timing across levels | setup and hold met, partition port budgets | func SS setup -37 ps, FF hold -5 ps, 16 port budgets over, worst `u_group3` `fwd_*` 0.482 ns against 0.300 ns (S4; -180 ps and 31 over in T3) | S4, `make flat-sta` |
 | Port skew at port registers | 41.65 ps | root 24.6 ps (R3's root, S4); group 34.7 ps (S4); top 49.9 ps at FF on 2 of 315 (S4) | S4 |
 | Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 47.1 ps (S4); top 97.9 ps, 49 pins over (S4) | S3, S4, `make clock-report-LEVEL` |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
@@ -71,7 +71,9 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
 - The top-level mutant check catches 26 of 30 only when its proof of
   mutant 28 finishes within a minute. With other jobs beside it, four of
   five runs counted 25 of 30, so CI runs that check last and alone.
-- Flat timing has not run since T3.
+- Flat timing (S4): setup -37 ps at SS, hold -5 ps at FF, and 16
+  partition port budgets over, the scan inputs of every partition among
+  them.
 - SRAM clock lead after routing: group 6 of 10 macros under the band, root
   3 of 10 outside (S4).
 - The disable-bit ECO was laid out on S4's signed-off group: 84 cells,
