@@ -470,6 +470,11 @@ buffers.
 Flat timing
 -----------
 
+In S4 flat timing reads -37 ps of setup at SS and -5 ps of hold at FF, with
+16 partition port budgets over, the ``scan_in*`` inputs of every partition
+and ``u_group3``'s ``fwd_*`` inputs (0.482 ns against 0.300 ns) worst. The
+paragraphs below give T3's run.
+
 ``make flat-sta`` times both levels flat, with the sign-off netlist of
 every level and the parasitics of each instance. It ran in T3, on R1's
 partitions and T3's top. The first pass left 140,389 drivers unannotated,
