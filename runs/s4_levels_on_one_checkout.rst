@@ -274,4 +274,8 @@ the root and ``u_group3`` (0.503 and 0.554 ns against 0.500 ns). T3 had
 -180 ps of setup and 31 budgets over.
 
 Not run in S4: ``make signoff`` from a clean checkout, the ECO'd top, and
-the ECO's RTL and mutant checks with the corrected design list.
+the ECO's RTL and mutant checks with the corrected design list. The top's
+DRC had not ended after 50 minutes and was stopped with its sign-off, so
+the top has no verdict, no DRC figure and no line in ``runs/signoff.csv``.
+The ECO's sign-off was stopped the same way before its DRC and gate
+simulation ended.
