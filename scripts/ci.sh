@@ -20,9 +20,9 @@ signoff_function() {
   signoff run "signoff/$level.toml" --only "$checks" -j 3 --out "build/ci/signoff_$level"
 }
 
-# FUNCTION CHECKS OF THE PARTITIONS, BESIDE THE FLOW
+# FUNCTION CHECKS, BESIDE THE FLOW
 pids=()
-for level in lpm_group lpm_root; do
+for level in lpm_group lpm_root dalmatian_lpm; do
   step "function_$level" signoff_function "$level" &
   pids+=($!)
 done
@@ -38,13 +38,6 @@ step xprop make xprop
 step xprop_selftest make xprop-selftest
 step handoff_selftest make handoff-selftest
 wait "${pids[@]}"
-
-# FUNCTION CHECKS OF THE TOP, ALONE
-# The mutant check proves a survivor equivalent within about a minute of
-# wall time. Beside the flow on a loaded machine the proof of the top's
-# mutant 28 did not finish and the mutant counted as a survivor, so this
-# check runs last, on its own.
-step function_dalmatian_lpm signoff_function dalmatian_lpm
 
 # SUMMARY
 passed=0
