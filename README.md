@@ -44,7 +44,7 @@ stands in `signoff/pending` with its figure.
 | SRAM clock lead | 20 to 35 ps at FF (plan) | root +12.9 to +35.2 ps, 2 of 10 outside (S3); group +6.0 to +28.9 ps, 6 of 10 under the band (S4) | S3, S4, `make clock-report-LEVEL` |
 | Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
-| Mutants | 26 of 30 at the top | 25 of 30 (83%) with the test-mode bypass run | V2 |
+| Mutants | 26 of 30 at the top | 25 of 30 (83%), 26 when the proof of survivor 28 ends (once in six runs) | V2, S4 |
 | Cells | about 125,000 | 196,082 standard cells at the end of layout (group 37,337 four times, root 24,011, top 22,723), most of the excess hold and clock buffers; the root now ends at 25,001 with 1,200 hold buffers (S3) | S1, T4, S3 |
 | Routing, DRC, LVS | no router violation, DRC marker or short | root 1 router violation, no DRC marker in the sampled windows, no short (S3); group no router violation, no DRC marker in the sampled windows, LVS passes (S4); top no router violation and no short (S4), DRC not yet judged on S4 | S3, S4 |
 
@@ -68,9 +68,10 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   and the group's LEF view changed after the top was routed. Hold, IR drop,
   LVS and routing pass. The trunk brings `u_group1`'s port registers 55 ps
   after the strip's at SS, while it is balanced at FF.
-- The top-level mutant check catches 26 of 30 only when its proof of
-  mutant 28 finishes within a minute. With other jobs beside it, four of
-  five runs counted 25 of 30, so CI runs that check last and alone.
+- The top-level mutant check catches 25 of 30 against 26. Survivor 28 was
+  proved equivalent in one of six runs, and its proof did not end within
+  the check's minute in the others, on an idle machine too. The other four
+  change no output under any input the interface allows.
 - Flat timing (S4): setup -37 ps at SS, hold -5 ps at FF, and 16
   partition port budgets over, the scan inputs of every partition among
   them.
