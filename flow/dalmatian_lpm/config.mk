@@ -108,6 +108,9 @@ export ROUTE_REPAIR_END_ITERATION = 7
 export ROUTE_REPAIR_KEEP_SDC = 1
 export ROUTE_REPAIR_DESIGN = 1
 export ROUTE_REPAIR_SLEW_MARGIN = 10
+# Every attempt in run S5 met DRT-1231 at a new pin, so the second attempt
+# routes every signal net from its guides.
+export ROUTE_FIX_FULL_AFTER = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl

@@ -26,12 +26,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
+set full_after [expr { [info exists ::env(ROUTE_FIX_FULL_AFTER)] ? $::env(ROUTE_FIX_FULL_AFTER) : 2 }]
+set ::route_fix_rounds $::env(ROUTE_REPAIR_END_ITERATION)
 
 # Routes the design, or leaves the process with status 2 after a DRT-1231
 proc route_or_restart { block report } {
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $report \
-    -droute_end_iter $::env(ROUTE_REPAIR_END_ITERATION) -verbose 1 } message]
+    -droute_end_iter $::route_fix_rounds -verbose 1 } message]
   set text [utl::teeStringEnd]
   if { !$failed } {
     return
@@ -58,6 +60,20 @@ proc route_or_restart { block report } {
   }
   orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
   exit 2
+}
+
+# FULL ROUTE
+if { $::env(ROUTE_FIX_ATTEMPT) > $full_after } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  set ::route_fix_rounds $::env(DETAILED_ROUTE_END_ITERATION)
+  utl::warn FLW 353 "Route fix: attempt $::env(ROUTE_FIX_ATTEMPT), so the wires of all $destroyed signal nets are routed again."
 }
 
 # UNROUTED NETS
