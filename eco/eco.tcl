@@ -98,6 +98,7 @@ foreach cell $eco_cells {
     dict set touched $net_name 1
   }
 }
+
 foreach item $eco_reconnect {
   lassign $item inst_name pin net_name
   set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -112,6 +113,41 @@ foreach inst_name $eco_removed {
     if { [$iterm getNet] ne "NULL" } { dict set touched [[$iterm getNet] getName] 1 }
   }
   odb::dbInst_destroy $inst
+}
+
+# A new cell that drives old cells stands at those loads, and one that
+# drives only new cells stands at its old driver. At the middle of all its
+# cells, the fold's inverter left the kept net's held driver with 28.4 fF
+# and the fold's gate with a long wire to its register (S5's ECO, -121 ps).
+foreach cell $eco_cells {
+  set inst [$block findInst [lindex $cell 0]]
+  set loads {}
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { ![dict exists $start [[$other getInst] getName]] } {
+        continue
+      }
+      if { [$iterm isOutputSignal] && [$other isInputSignal] } {
+        lappend loads [$other getInst]
+      } elseif { [$iterm isInputSignal] && [$other isOutputSignal] } {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  set near [expr { [llength $loads] ? $loads : $drivers }]
+  if { [llength $near] } {
+    set x 0
+    set y 0
+    foreach other $near {
+      incr x [lindex [$other getLocation] 0]
+      incr y [lindex [$other getLocation] 1]
+    }
+    $inst setLocation [expr {$x / [llength $near]}] [expr {$y / [llength $near]}]
+  }
 }
 global_connect
 
