@@ -17,6 +17,11 @@ After run D2 the group stopped storing entry 3, which lookups do not test
 nothing run, and rows B1 to B4 hold the result. The review found no serious
 fault.
 
+After run S5 the SRAM clock lead of 20 to 35 ps became an aim, and the
+requirement became a lead of at least 0 ps at the fast corner
+(specification, Clocks and scan). That change was reviewed in the same way,
+with nothing run, and rows M1 to M3 hold the result.
+
 The review also recomputed, and found to close: the greedy four-read schedule
 over all 256 bank patterns (at most 7 of 10 macros busy), the areas and the
 outline (628 x 319 um, aspect 1.97), the strip's wiring (about 537 east-west
@@ -248,3 +253,39 @@ ceilings.
        specification's write-data table and read-back rule name the
        exception.
      - Bench: entry 3 written and read back as zero.
+   * - M1
+     - With short leads, sign-off hold is the only guard on the macro
+       inputs. The constraints derate the typical-only macros' delay arcs
+       by 10% but not their setup and hold checks, so the 50 ps input hold
+       is taken as it stands where 55 ps would cover the view.
+     - serious
+     - Open. The check derate (``set_timing_derate -cell_check``, 1.10 on
+       the early side for hold and on the late side for setup) goes into
+       both partitions' constraints at their next rebuild, with a setup
+       repair. On S5's databases the macros' hold time then reads 55.0 ps,
+       the group's worst hold at FF goes from +9.5 to +6.8 ps and its worst
+       setup at SS, at a macro's write data, from +4.1 to -0.9 ps. The
+       root's macro inputs keep +19.7 ps of hold and +4.0 ps of setup
+       (run H1).
+     - Sign-off hold and setup on both partitions with the check derate.
+   * - M2
+     - The lead was the mean latency of a macro's driving registers less
+       its clock pin's latency, so one register clocked well before the
+       pin hides behind the others' mean.
+     - minor
+     - The clock report also takes the earliest driving register, and a
+       macro fails when that register is clocked before its pin. The mean
+       stays in the report against the aim.
+     - Clock report on both partitions (``make clock-report-LEVEL``) and
+       its bad input in ``make targets-selftest``.
+   * - M3
+     - The group lost 19.9 to 24.9 ps of lead between the tree stage and
+       routing, so a macro built at the aim's lower edge of 20 ps can route
+       below 0 ps.
+     - minor
+     - Open. The tree stage's candidate choice keeps the aim of 20 to 35 ps
+       in the frozen layouts. Raising its lower edge to 25 ps is left to
+       the next rebuild of the partitions, and every routed layout is
+       judged against the 0 ps floor.
+     - Clock report on the next routed group and root, with the tree
+       stage's estimate beside the routed lead.

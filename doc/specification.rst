@@ -884,14 +884,25 @@ In the strip the tree builder's leaf nets run up to 150 um along it, so after
 the tree every register more than 40 um from its leaf buffer moves to a leaf
 of the same tree within 40 um whose arrival is nearest its own (run C2).
 
-The SRAM clock pins lead the registers that drive them by 20 to 35 ps at
-the fast corner, so that their 50 ps input hold needs no delay chains. The
-tree builder would put them on a tree of its own and delay the register
-tree to match it, so they are taken off the clock net before the tree is
-built. After the tree each SRAM gets a buffer beside its clock pin, fed
-from a free-running net of the register tree through a short chain of
-buffers, and the net is chosen by timing a few candidates for the lead
-(run C3). The clock report gives the lead of each macro.
+No SRAM clock pin may lag the registers that drive its address and
+enables at the fast corner, so every lead is at least 0 ps there. The tree
+aims at a lead of 20 to 35 ps, so that the macros' 50 ps input hold needs
+few delay buffers. The tree builder would put the SRAMs on a tree of their
+own and delay the register tree to match it, so they are taken off the
+clock net before the tree is built. After the tree each SRAM gets a buffer
+beside its clock pin, fed from a free-running net of the register tree
+through a short chain of buffers, and the net is chosen by timing a few
+candidates for the lead (run C3). The clock report gives the lead of each
+macro and fails on a lead under 0 ps.
+
+The aim holds at the tree stage but not after routing. The group's leads
+are 25.9 to 30.9 ps on placement estimates and 6.0 to 28.9 ps routed, and
+the root's are 19.6 to 49.9 ps routed (runs S4 and S5). Moving the feeds
+after routing made the leads worse once the changed nets were routed (run
+L1). Where a lead is short, hold repair puts delay buffers on the macro
+inputs (1,352 in the group and 1,021 in the root, run S5), and sign-off
+judges hold on every macro input. A lead above the aim costs setup on the
+address and enable paths, and sign-off judges that too.
 
 Port registers more than 20 ps from the mean register arrival at the fast
 or slow corner move to a nearer leaf of their branch after the tree, or

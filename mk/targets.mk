@@ -106,8 +106,8 @@ targets-selftest:
 	$(call expect_in_log,clock_transition,over the clock transition limit of 5 ps)
 	! $(call run_check,clock_report,$(SELFTEST_DIR)/clock_lead.log,LEVEL=$(SELFTEST_CLOCK_LEVEL) CLOCK_MODE=func \
 	  CLOCK_CORNER=fast CLOCK_ODB=$(SELFTEST_DIR)/bad_clock.odb CLOCK_SDC=$(SELFTEST_SDC))
-	$(call expect_in_log,clock_lead,lead [1-9][0-9][0-9]\.[0-9] ps. outside the band)
-	$(call expect_in_log,clock_lead,FAIL [0-9]+ macro clock pins lead their registers by less than 20.0 or more than 35.0 ps)
+	$(call expect_in_log,clock_lead,lead -[1-9][0-9]*\.[0-9] ps, earliest register -[1-9][0-9]*\.[0-9] ps, under 0.0 ps)
+	$(call expect_in_log,clock_lead,FAIL 1 macro clock pins lag a register that drives them .lead under 0.0 ps.)
 	! $(call run_check,clock_report,$(SELFTEST_DIR)/clock_spef.log,LEVEL=$(SELFTEST_CLOCK_LEVEL) CLOCK_MODE=func \
 	  CLOCK_CORNER=fast CLOCK_ODB=$(SELFTEST_CLOCK) CLOCK_SPEF=$(SELFTEST_DIR)/missing.spef \
 	  CLOCK_SDC=$(SELFTEST_SDC))

@@ -1,4 +1,5 @@
 read_db $::env(SOURCE_ODB)
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -74,16 +75,26 @@ if { $kind eq "top" } {
   $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] [$core yMax]]
   puts "Core made [expr {double($width) / $dbu}] um wide"
 } elseif { $kind eq "clock" } {
-  # SRAM CLOCK AT THE CLOCK PORT
-  # One macro's clock pin leaves the tree for the port's net, so it gets
-  # no insertion delay and leads its registers by all of theirs.
-  set clock_net [[$block findBTerm clk] getNet]
+  # SRAM CLOCK BEHIND A CHAIN
+  # One macro's clock pin is fed through twelve buffers at its own place,
+  # so it lags the registers that drive it.
+  set master [$db findMaster BUFx2_ASAP7_75t_R]
   foreach inst [$block getInsts] {
     if { [string match fakeram* [[$inst getMaster] getName]] } {
       set iterm [$inst findITerm clk]
+      set feed [$iterm getNet]
+      lassign [$inst getLocation] x y
+      for { set stage 0 } { $stage < 12 } { incr stage } {
+        set buffer [odb::dbInst_create $block $master bad_clock_delay_$stage]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block bad_clock_delay_net_$stage]
+        [$buffer findITerm Y] connect $feed
+      }
       $iterm disconnect
-      $iterm connect $clock_net
-      puts "Moved [$inst getName]/clk to net [$clock_net getName]"
+      $iterm connect $feed
+      puts "Fed [$inst getName]/clk through 12 buffers"
       break
     }
   }
