@@ -135,3 +135,25 @@ eco-timing:
 	    > run.log 2>&1 || exit 1; \
 	  cd $(REPO); grep '^Entry length registers' $(ECO_DIR)/timing/$${database%%:*}/run.log || exit 1; \
 	done
+
+# TOP ON THE ECO GROUP
+# The group keeps its outline, pins and pin order, so the top's routed
+# database stands as it is. Only its GDS is merged again, with the ECO
+# group's layout in place of the frozen one, and signoff/dalmatian_lpm_eco.toml
+# times the top on the ECO group's views.
+ECO_TOP := $(abspath $(ECO_DIR))/top
+ECO_TOP_RESULTS := $(ECO_TOP)/results/asap7/dalmatian_lpm/base
+TOP_RESULTS := $(CURDIR)/build/flow/dalmatian_lpm/results/asap7/dalmatian_lpm/base
+
+.PHONY: eco-top
+eco-top: $(ECO_LAYOUT)/6_final.gds $(ECO_HANDOFF)/lpm_group.lef
+	test -s $(TOP_RESULTS)/6_final.odb
+	rm -rf $(ECO_TOP)
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc spef) $(ECO_TOP_RESULTS)/
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP) \
+	  NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  ADDITIONAL_LEFS='$(ABSTRACT_DIR)/lpm_root.lef $(ECO_HANDOFF)/lpm_group.lef' \
+	  ADDITIONAL_GDS='$(call partition_results,lpm_root)/6_final.gds $(ECO_LAYOUT)/6_final.gds' \
+	  do-gds > $(ECO_TOP)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/6_final.gds

@@ -3,10 +3,17 @@
 # variable (FLAT_TOP_NETLIST, FLAT_GROUP2_SPEF_SLOW and so on).
 FLAT_BUILD := build/flat_sta
 
-.PHONY: flat-sta flat-sta-selftest flat-sta-placed
+.PHONY: flat-sta flat-sta-eco flat-sta-selftest flat-sta-placed
 
 flat-sta:
 	bash scripts/flat_sta.sh
+
+# The ECO group in all four places, from its own sign-off run
+FLAT_ECO_GROUP := build/signoff/lpm_group_eco
+flat-sta-eco:
+	FLAT_OUT=$(FLAT_BUILD)_eco FLAT_GROUP_NETLIST=$(FLAT_ECO_GROUP)/layout/final.v \
+	  FLAT_GROUP_SPEF_SLOW=$(FLAT_ECO_GROUP)/parasitics/SS.spef FLAT_GROUP_SPEF_FAST=$(FLAT_ECO_GROUP)/parasitics/FF.spef \
+	  bash scripts/flat_sta.sh
 
 # PLACED DATABASES
 # Until the routed layouts exist, netlists and placement parasitics are written from the

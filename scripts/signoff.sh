@@ -37,6 +37,8 @@ wait
   step signoff_lpm_group_eco signoff run signoff/lpm_group_eco.toml -j 2 --record) &
 step signoff_dalmatian_lpm signoff run signoff/dalmatian_lpm.toml -j 10 --record
 wait
+step eco_top make eco-top ECO_THREADS=4 && \
+  step signoff_dalmatian_lpm_eco signoff run signoff/dalmatian_lpm_eco.toml -j 10 --record
 
 # OWN CHECKS
 for level in lpm_group lpm_root dalmatian_lpm; do
@@ -46,14 +48,16 @@ for level in lpm_group lpm_root dalmatian_lpm; do
 done
 step scan_shift_lpm_group_eco make scan-shift-lpm_group_eco
 step flat_sta make flat-sta
+step flat_sta_eco make flat-sta-eco
 step xprop make xprop
 
 # VERDICTS
 failed=0
-for level in lpm_group lpm_root dalmatian_lpm lpm_group_eco; do
+for level in lpm_group lpm_root dalmatian_lpm lpm_group_eco dalmatian_lpm_eco; do
   own=""
   checks="scan_shift targets clock"
   [[ $level == lpm_group_eco ]] && checks=scan_shift
+  [[ $level == dalmatian_lpm_eco ]] && checks=""
   for check in $checks; do
     status=$(cut -d' ' -f1 "$LOG/${check}_$level.status" 2>/dev/null || echo FAIL)
     own="$own $check ${status^^}"
@@ -62,7 +66,7 @@ for level in lpm_group lpm_root dalmatian_lpm lpm_group_eco; do
   echo "$level: $line;$own"
   [[ $line == "SIGNOFF PASS" && $own != *FAIL* ]] || failed=1
 done
-for check in flat_sta xprop; do
+for check in flat_sta flat_sta_eco xprop; do
   status=$(cut -d' ' -f1 "$LOG/$check.status" 2>/dev/null || echo FAIL)
   echo "$check: ${status^^}"
   [[ $status == pass ]] || failed=1
