@@ -163,6 +163,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GLOBAL ROUTE FOR THE REPAIR
+# The repair times the touched nets on their global routes, with the
+# platform's wire capacitance scaled by ECO_WIRE_CAP_SCALE. On placement
+# estimates the fold's inverter stayed at x1, and its net, estimated at
+# 12.9 fF of wire, extracted at 26.5 fF (S5's group, -46.0 ps and 22 slew
+# misses at SS).
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $stream] "\n"] {
+  if { [regexp {^\s*(set_layer_rc|set_wire_rc)\s(.*)-capacitance\s+(\S+)(.*)$} $line match command before capacitance after] } {
+    $command {*}$before -capacitance [expr {$capacitance * $::env(ECO_WIRE_CAP_SCALE)}] {*}$after
+  }
+}
+close $stream
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+
 # REPAIR OF THE PATCH
 # Only the new cells and the nets that they join may be sized or buffered:
 # the patch's inputs are the bypass outputs beside the macros, which drove
@@ -181,10 +198,9 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# The new cells are sized to a margin, since placement estimates their
-# wires short: in run S4 the fold's two gates took 210 ps estimated and
-# 390 ps extracted, at x1 drive.
-estimate_parasitics -placement
+# The new cells are sized to a margin, since the estimates put their
+# wires short: in run S4 the fold's two gates took 210 ps on placement
+# estimates and 390 ps extracted, at x1 drive.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -max_passes 20
 foreach inst $held_insts {
