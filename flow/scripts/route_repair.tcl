@@ -18,6 +18,11 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# The fill step sets no dont-use list of its own, and without one the slew
+# repair buffered long top nets with HB1xp67 delay cells, 0.79 ns of slew
+# at SS (run T9).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # SETUP, FUNCTIONAL MODE
 # Gate cloning and buffer removal stay off, so that only a few nets change.
 # The port budgets count from the mean register arrival, which the SDC
