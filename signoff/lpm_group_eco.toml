@@ -13,6 +13,14 @@ start = "build/flow/lpm_group/results/asap7/lpm_group/base/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the ECO adds the disable-bit gates in free sites; every cell of the signed-off group keeps its place, the clock tree and scan chains are untouched"
 
+# INSTANCES IN PLACE
+# At least 95% of the group's instances keep their place: moved and removed
+# cells against the placed cells of the ECO database
+[[goal]]
+figure = "cells_not_in_place_share"
+value = "(cells_moved + cells_removed) / placed_cells"
+max = 0.05
+
 # TIMING MODES
 [[mode]]
 name = "func"
