@@ -139,22 +139,25 @@ eco-timing:
 
 # TOP ON THE ECO GROUP
 # The group keeps its outline, pins and pin order, so the top's routed
-# database stands as it is. Only its GDS is merged again, with the ECO
-# group's layout in place of the frozen one, and signoff/dalmatian_lpm_eco.toml
-# times the top on the ECO group's views.
+# database and its LEF views stand as they are. Only its GDS is merged
+# again, with the ECO group's layout in place of the frozen one, and
+# signoff/dalmatian_lpm_eco.toml times the top on the ECO group's views.
+# ADDITIONAL_LEFS stays as configured, since the platform appends the cell
+# LEFs of each threshold voltage to it.
 ECO_TOP := $(abspath $(ECO_DIR))/top
 ECO_TOP_RESULTS := $(ECO_TOP)/results/asap7/dalmatian_lpm/base
 TOP_RESULTS := $(CURDIR)/build/flow/dalmatian_lpm/results/asap7/dalmatian_lpm/base
+# The ECO group's views, as mk/handoff.mk writes them (that file is read later)
+ECO_TOP_VIEWS := $(CURDIR)/build/handoff/eco/lpm_group
 
 .PHONY: eco-top
-eco-top: $(ECO_LAYOUT)/6_final.gds $(ECO_HANDOFF)/lpm_group.lef
+eco-top: $(ECO_LAYOUT)/6_final.gds $(ECO_TOP_VIEWS)/lpm_group.lef
 	test -s $(TOP_RESULTS)/6_final.odb
 	rm -rf $(ECO_TOP)
-	mkdir -p $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/logs/asap7/dalmatian_lpm/base
 	cp $(addprefix $(TOP_RESULTS)/6_final.,odb def v sdc spef) $(ECO_TOP_RESULTS)/
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP) \
 	  NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-	  ADDITIONAL_LEFS='$(ABSTRACT_DIR)/lpm_root.lef $(ECO_HANDOFF)/lpm_group.lef' \
 	  ADDITIONAL_GDS='$(call partition_results,lpm_root)/6_final.gds $(ECO_LAYOUT)/6_final.gds' \
 	  do-gds > $(ECO_TOP)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/6_final.gds

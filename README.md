@@ -136,6 +136,7 @@ rumur (Debian package `rumur`).
 | `make scan-shift-LEVEL`, `make scan-shift-selftest` | scan shift simulation through every chain of a level's final netlist, and its failure on a shortened and a broken chain |
 | `make targets-LEVEL`, `make targets-selftest` | SLVT share, starting utilization, channels, outline, pin edges and free M7 tracks |
 | `make clock-report-LEVEL` | insertion delay, skew, clock pin slew and SRAM clock lead at each corner and mode |
-| `make flat-sta`, `make flat-sta-selftest` | flat timing of both levels with every level's netlist and parasitics |
+| `make flat-sta`, `make flat-sta-eco`, `make flat-sta-selftest` | flat timing of both levels with every level's netlist and parasitics, the same with the ECO'd group in all four places, and the check's failure on bad inputs |
 | `make bumps` | the top's bump feed points for static IR drop |
 | `make eco-bench`, `make eco-synth`, `make eco-layout`, `make eco-finish`, `make eco-timing`, `make scan-shift-lpm_group_eco` | the ECO patches applied to a copy, its bench, synthesis, layout stage on the group's routed database, final report and GDS, timing, and scan shift simulation |
+| `make eco-top` | the top's GDS merged again with the ECO'd group, for the top's sign-off on the ECO (`signoff/dalmatian_lpm_eco.toml`) |
