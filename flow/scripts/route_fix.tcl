@@ -100,10 +100,6 @@ source [file join [file dirname [info script]] route_violations.tcl]
 set violating [route_violation_nets $block $report]
 utl::info FLW 350 "Route fix: [dict size $violating] nets with violations routed again."
 if { [dict size $violating] > 0 } {
-  set obstructions [route_supply_obstructions $block $report]
-  set obstructed [route_obstructed_nets $block $obstructions]
-  set violating [dict merge $violating $obstructed]
-  utl::info FLW 354 "Route fix: [llength $obstructions] obstructions over violations at supply wires, [dict size $obstructed] nets with wires under them."
   global_route -start_incremental
   dict for { name net } $violating {
     if { [$net getWire] ne "NULL" } {
@@ -112,9 +108,6 @@ if { [dict size $violating] > 0 } {
   }
   global_route -end_incremental
   route_or_restart $block $report
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
 }
 
 if { $unrouted > 0 || [dict size $violating] > 0 } {
