@@ -3,15 +3,17 @@ Dalmatian-LPM closure
 
 Dalmatian-LPM is built as three levels: the root stage partition
 ``lpm_root``, the bucket group partition ``lpm_group``, placed four times,
-and the top level ``dalmatian_lpm``, built on the views of both. In run S4
-the group passes sign-off. The root passes every check but one router
-violation at a macro pin, and the top misses setup by 4.7 ps with port
-skew, clock slew and signal slew open. ``make signoff`` has run four times
-from a clean checkout (S1 to S3 and S5). S4 built every level in one
-checkout, each restarted from the stage that a fix changed. In S5 the
-partitions came out as in S4 up to detailed routing, the group passed
-again, and the root built from synthesis did not. Flat timing across the
-levels has run in T3 and S4.
+and the top level ``dalmatian_lpm``, built on the views of both. The group
+passes sign-off (run S5), and so does the group with the disable-bit ECO
+(run E6, SIGNOFF PASS, 28 checks). The root built from synthesis fails on router
+violations and a short beside one supply via stack, on setup at a request
+input and on port skew (S5). R3's root passes every check but one router
+violation at a macro pin. The top on S5's partitions misses setup by
+2.5 ps, with port skew, clock slew and signal slew open and DRC not run
+(run T10). ``make signoff`` has run four times from a clean checkout (S1
+to S3 and S5). S4 built every level in one checkout, each restarted from
+the stage that a fix changed, and T10 restarted S5's top from its detailed
+routing. Flat timing across the levels has run in T3, S4 and T10.
 
 Setup slack is at SS (0.63 V, 100 C) with 5% derates and 25 ps of setup
 uncertainty, and hold slack at the corner named. Figures on paths through the
@@ -168,6 +170,27 @@ lead is 19.6 to 49.9 ps. So R3's root stays the best one, and the root
 from synthesis is open on routing at via stacks, on its input hold
 buffers and on the lead.
 
+The six hold buffers on that request input include an HB4xp67 delay cell
+of 117 ps at SS. The flow's dont-use list bars every ``*xp*`` cell, but
+ORFS sets it in each step's own script, and the fill step, where the route
+repair runs, set none, so S5's route repair put in 86 HB4xp67. The route
+repair now sets the list itself (run T9). The input registers also sit on
+a leaf whose buffer takes 58 ps at both SS and FF, because its 27 um of M2
+and M3 wire dominates, so they are 49 ps before the mean at SS and 37 ps
+after it at FF. Run R6 took S5's routed root through the fill step again
+with the list set and with routing obstructions over the violations beside
+supply wires. The obstructions made the last pass route 45 nets and end at
+about 80 violations where S5's had ended at 5, so they were taken out
+again. With the list set, setup is met at +0.8 ps and hold at +9.1 ps,
+while port skew stays at 43.5 ps on the same register, and the
+obstructions left 32 router violations and 9 shorts beside the via stack.
+The flow now runs with the list and without the obstructions, and the
+root has not been built that way.
+
+Under the lead rule of the specification as it now stands (no driving
+register clocked after its SRAM at FF), the root's clock report passes: the
+earliest driving register is 3.8 ps after its macro (S5).
+
 lpm_group
 ---------
 
@@ -308,6 +331,22 @@ passes sign-off again, with S4's figures (SIGNOFF PASS, 28 checks). Its
 own checks pass but the SRAM lead, 6.0 to 28.9 ps at FF. A trim of the
 feeds on the extracted wires, judged on a copy, gave leads of -20.9 to
 28.2 ps once routed and was not kept (run L1).
+
+The specification now requires that no register driving an SRAM's address
+or enables be clocked after the SRAM at FF, with 20 to 35 ps as the tree's
+aim (Design review, rows M1 to M3). Three of S5's group macros miss that
+by up to 2.4 ps, and sign-off hold passes on every macro input.
+
+The ECO on S5's group missed setup by 121.1 ps at first (run E4), because
+the fold's inverter stood at the middle of its cells and loaded the held
+rebuild XOR with 28.4 fF. With new cells placed at their loads, or beside
+their old driver when they drive only new cells, the miss fell to 46.0 ps
+with 22 pins over the slew limit, the inverter left at x1 on a net that
+extracted at twice its estimate (run E5). With the repair timed on the
+touched nets' global routes at twice the platform's wire capacitance, the
+fold's inverter drives a BUFx6f, and the ECO's sign-off gives SIGNOFF PASS with
+28 checks, setup +2.7 ps at SS and hold +9.2 ps at FF (run E6). Every instance of the frozen group stays in place: 0 moved, 0
+removed, 122 added, and the router ended at 0 violations in 13 rounds.
 
 dalmatian_lpm
 -------------
@@ -482,6 +521,25 @@ mutant bar. The trunk balances the groups at FF, and ``u_group1``'s port
 registers then come 55 ps after the strip's at SS, behind 11 equalizing
 buffers.
 
+S5's top never left its fill step, because each attempt of the route fix
+met DRT-1231 at a new pin. The route fix now routes every signal net from
+its guides after the first such attempt, which took 39 to 44 minutes and
+ended at 0 violations (runs T9 and T10). T9 showed that the route repair's
+slew step had used HB1xp67 delay cells as wire buffers, since the fill step
+set no dont-use list, and missed setup by 332 ps. With the list set, T10 on
+S5's partitions misses setup by 2.5 ps at one endpoint (``u_group3``'s
+read-back into the update engine), port skew by 4.9 ps at FF on one
+register, register clock slew at 34 pins (82.0 ps at TT) and signal slew at
+13 pins (worst 410 ps). Hold (+11.0 ps at FF), routing, LVS, IR drop
+(1.59%), power, the bench, coverage and gatesim pass. DRC was not run.
+
+The top's layout stands for the ECO, since the group keeps its outline,
+pins and pin order. ``make eco-top`` merges its GDS again with E6's group,
+and the top's sign-off on the ECO group's views (``dalmatian_lpm_eco``,
+without DRC) gives the frozen top's misses, setup at -3.3 ps on the same
+endpoint, with hold at +11.0 ps and IR drop at 1.59%. Its levels check
+takes the ECO'd group's passing run and fails only on the root's.
+
 Flat timing
 -----------
 
@@ -513,6 +571,14 @@ groups. With the trunk at the tree stage, on placement parasitics, port
 registers less the strip registers facing them read -5.8 to +12.6 ps at FF
 and -20.6 to +1.8 ps at SS (run T5).
 
+In T10, on S5's partitions and T10's top, flat timing reads -42 ps of
+setup at SS on 2 endpoints and -5 ps of hold at FF (in both modes), with 16
+partition port budgets over, as in S4. The worst are the root's ``fwd_*``
+outputs (0.461 ns against 0.300 ns) and the ``scan_in*`` inputs of every
+partition. With the ECO'd group of run E6 in all four places, ``make
+flat-sta-eco`` reads -46 ps of setup at SS on 2 endpoints and -5 ps of
+hold at FF, with the same 16 budgets over.
+
 .. list-table:: Flat timing, latest figures
    :header-rows: 1
 
@@ -520,17 +586,14 @@ and -20.6 to +1.8 ps at SS (run T5).
      - Value
      - Run
    * - Functional setup at SS
-     - -180 ps on 1,838 endpoints
-     - T3
-   * - Hold at SS and at FF
-     - -28 ps and -55 ps, 196 endpoints
-     - T3
+     - -42 ps on 2 endpoints
+     - T10
+   * - Hold at FF, both modes
+     - -5 ps
+     - T10
    * - Shift-mode setup
-     - +547 ps
-     - T3
+     - +495 ps at SS
+     - T10
    * - Partition port budgets over
-     - 31, worst 0.570 ns against 0.300 ns
-     - T3
-
-Neither S1 nor S2 reached flat timing, so it has not run on any netlist
-after T3, and not on the netlists of the current partitions.
+     - 16, worst the root's ``fwd_*`` outputs at 0.461 ns against 0.300 ns
+     - T10

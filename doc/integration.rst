@@ -10,9 +10,10 @@ at the west edge and results leave at the east edge. Clocks, resets, the
 AHB-Lite port and the test ports are on the south edge. The behaviour at
 the ports is given in the interface note (Dalmatian-LPM interface).
 
-No level has passed sign-off, and the history of each level is in the
-closure note (Dalmatian-LPM closure). Every figure below names the run that
-gave it.
+The group passes sign-off (run S5) and so does the group with the
+disable-bit ECO (run E6). The root and the top do not, and the block as a
+whole is not signed off. The history of each level is in the closure note
+(Dalmatian-LPM closure). Every figure below names the run that gave it.
 
 Ports
 -----
@@ -119,20 +120,17 @@ the arrival of the partitions' port registers at FF (Dalmatian-LPM
 specification, Clocks and scan, and run T5). ``hclk`` has the tree
 builder's tree alone (Design review, row K7).
 
-Three kinds of figure give the insertion delay:
+Two kinds of figure give the insertion delay:
 
 * The clock report (``make clock-report-LEVEL``) measures register latency
-  from the clock port. It includes the BUFx4 that the constraints put on the
-  port as its driver.
+  from the clock port, on the routed database with its extraction. It
+  includes the BUFx4 that the constraints put on the port as its driver.
 * The mean register latency file, which ``write_abstract.tcl`` writes
   beside each partition view (``LEVEL_CORNER.latency``), counts from the
   clock pin without a driving cell. The partition's port budgets count from
-  this arrival, and the top's trunk balances to it. In the partitions the
-  clock report reads 85 to 100 ps more at FF than this file (run C3).
-* Run T5 measured the mean register latency of S1's routed partitions with
-  their parasitics, in a session like the one that writes the views.
+  this arrival, and the top's trunk balances to it.
 
-.. list-table:: ``clk`` insertion delay
+.. list-table:: ``clk`` insertion delay, routed
    :header-rows: 1
 
    * - Level
@@ -142,81 +140,49 @@ Three kinds of figure give the insertion delay:
      - SS
      - Run
    * - ``lpm_root``
-     - Latency file, tree stage
-     - 111.4 ps
-     - 137.1 ps
-     - 182.9 ps
-     - C3
+     - Latency file, mean
+     - 178.2 ps
+     - 206.3 ps
+     - 255.4 ps
+     - S5
    * - ``lpm_root``
-     - Clock report, tree stage, min / mean / max
-     - 195.1 / 208.4 / 238.4 ps
-     - not recorded
-     - 311.1 / 329.3 / 363.2 ps
-     - C3
-   * - ``lpm_root``
-     - Mean latency, routed, with parasitics
-     - 242.0 ps
-     - not recorded
-     - 362.0 ps
-     - T5, on S1's root
-   * - ``lpm_root``
-     - Clock report, routed, mean (skew)
-     - 250.3 ps (72.0 ps)
-     - not recorded
-     - not recorded
-     - S1
+     - Clock report, min / mean / max (skew)
+     - 161.3 / 190.6 / 246.4 ps (85.1 ps)
+     - not measured
+     - 252.3 / 290.7 / 368.4 ps (116.2 ps)
+     - S5
    * - ``lpm_group``
-     - Latency file, tree stage
-     - 121.0 ps
-     - 149.2 ps
-     - 199.6 ps
-     - C3
+     - Latency file, mean
+     - 178.9 ps
+     - 211.1 ps
+     - 267.7 ps
+     - S5
    * - ``lpm_group``
-     - Clock report, tree stage, min / mean / max
-     - 184.8 / 206.0 / 251.4 ps
-     - not recorded
-     - 310.1 / 327.4 / 377.0 ps
-     - C3
-   * - ``lpm_group``
-     - Mean latency, routed, with parasitics
-     - 271.5 ps
-     - not recorded
-     - 400.7 ps
-     - T5, on S1's group
-   * - ``lpm_group``
-     - Clock report, routed, mean (skew)
-     - 287.1 ps (73.9 ps)
-     - not recorded
-     - not recorded
-     - S1
+     - Clock report, min / mean / max (skew)
+     - 172.8 / 191.0 / 226.8 ps (54.0 ps)
+     - not measured
+     - 286.8 / 303.8 / 343.4 ps (56.6 ps)
+     - S5
    * - ``dalmatian_lpm``
-     - Partition clock pins, tree stage with the trunk, placement
-       parasitics
-     - 151.7 to 191.2 ps
-     - not recorded
-     - not recorded
-     - T5, on S1's views
+     - Clock report, registers, min / mean / max (skew)
+     - 285.9 / 334.1 / 374.7 ps (88.8 ps)
+     - not measured
+     - 446.9 / 491.9 / 532.3 ps (85.4 ps)
+     - T10, on S5's partitions
    * - ``dalmatian_lpm``
-     - Clock report, routed, registers
-     - 430 to 633 ps, mean 516 ps (skew 202 ps)
-     - not recorded
-     - not recorded
-     - T3
-   * - ``dalmatian_lpm``
-     - Clock report, routed, registers
-     - not recorded
-     - not recorded
-     - 677 to 870 ps (skew 192.7 ps)
-     - T4
+     - Partition clock pins, from the top's clock port
+     - 161.7 ps (``u_group1``) to 178.7 ps (``u_group2``)
+     - not measured
+     - 219.9 ps (``u_root``)
+     - T10
 
-``hclk`` reads a mean of 98 ps and a skew of 14 ps at FF on the routed top
-(run T3). No other corner is recorded for it.
+The clock report runs at FF and SS only, so the typical corner has only the
+latency files. A group's registers see its pin's arrival plus its own
+latency, 340.6 to 357.6 ps at FF in T10, against the strip registers' mean
+of 334.1 ps.
 
-The top's routed figures (runs T3 and T4) come from the tree builder's tree
-over the partition pins, before the trunk. The trunk has been built only as
-far as the global route, on S1's placement and views (run T5), so the top
-has no routed insertion delay with the current flow. Run S2 recorded no
-insertion delay for the root, and the group of S2 did not reach its views.
+``hclk`` reads a mean of 96.8 ps (83.7 to 101.2 ps, skew 17.4 ps) at FF and
+168.0 ps (skew 37.6 ps) at SS on the routed top (run T10).
 
 Resets
 ------
@@ -312,9 +278,10 @@ from VDD by half a pitch in both directions. Each bump sits on the M9 strap
 of its net nearest its grid point and feeds it at four points 4 um apart
 under a 16 um pad. ``make bumps`` writes these feed points from the routed
 top (``6_final.odb``, ``BUMP_PITCH`` 50), and the top's sign-off reads them
-from its bump configuration. A rebuilt top will give two more VDD feed
-points in each column of the top row, since the VDD M9 straps now reach the
-top M8 strap. The committed points were kept for every figure of run G1.
+from its bump configuration. The committed points were written before the grid change of run G1 and
+kept since, for the figures of G1, S4 and T10. On the current grid
+``make bumps`` would give two more VDD feed points in each column of the
+top row, since the VDD M9 straps now reach the top M8 strap.
 The drop figures hold only for these feed points. A chip bump plan that
 differs from them needs the top's IR check run again with its points.
 
@@ -331,29 +298,23 @@ own sign-off run.
      - Power at sign-off
      - Run
    * - ``lpm_root``
-     - 0.27%
+     - 0.33%
      - 1.0%
-     - 106.211 mW
-     - S2
+     - 106.4 mW
+     - S5
    * - ``lpm_group``
-     - VDD 0.49%, VSS 0.37%
+     - 0.54%
      - 1.0%
-     - 81.4067 mW
-     - S1
-   * - ``dalmatian_lpm``, sign-off
-     - VDD 2.88% at ``u_group3``, VSS 2.91% at ``u_root``
+     - 81.2 mW
+     - S5
+   * - ``dalmatian_lpm``
+     - VDD 1.59%, VSS 1.21%
      - 2.0%
-     - 452.834 mW
-     - T4 (drop), T3 (power)
-   * - ``dalmatian_lpm``, current grid, our estimate
-     - VDD 1.64%, VSS 1.27%
-     - 2.0%
-     - partitions at S1's figures
-     - G1
+     - 450.1 mW, the partitions at their S5 figures
+     - T10
 
-The G1 figures are OpenROAD's ``analyze_power_grid`` on the floorplan, not
-sign-off's IR check, which needs the routed top. The margin on VDD holds
-while the partitions draw less than 22% more than their S1 power (run G1).
+The drop of each partition comes on top of the top's, so the worst rail
+reads at most 1.59% + 0.54% = 2.13% against the 3% of the specification.
 
 SRAM views
 ----------
@@ -418,14 +379,17 @@ level's sign-off configuration sets for it. ``make handoff-selftest``
 checks that the budget generator stops on an unparsed constraint, on a
 budget name that matches no port and on a missing file.
 
-The views were built on copies of the routed root of run S2 and the routed
-group of run S1, and not on the top, which has no routed database of the
-current flow. Every database that they can be taken from today has failed
-sign-off. Run E2 left no routed ECO database, so the ECO views have no
-layout to come from yet.
+``make handoff-eco`` built all 16 views of the ECO'd group from run E6's
+database. Its latency files read 179.3, 211.6 and 268.3 ps at FF, TT and
+SS, within 0.6 ps of the frozen group's (run S5). The frozen levels' views
+were last built on copies of the routed root of run S2 and the routed
+group of run S1, and the root's again on R3's database. They have not been
+built on S5's partitions or on T10's top.
 
 Open misses
 -----------
+
+Every miss below is also a row of the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -435,144 +399,58 @@ Open misses
      - Figure
      - Run
    * - ``lpm_root``
-     - Setup at SS
-     - -24.5 ps on 12 of 5,923 endpoints, a command copy
-       (``g_copy[2].u_command``) into ``rdb_data[47]``
-     - S2
-   * - ``lpm_root``
-     - Hold
-     - -9.1 ps at SS on 20 endpoints, -2.9 ps at TT, -2.4 ps at FF on 2,
-       the ``upd_data`` and ``upd_word`` input ports into the command
-       registers
-     - S2
-   * - ``lpm_root``
-     - Equivalence
-     - 1 register (``u_array.hold_sum[0][109]``) and 1 macro input
-       (``g_macro[5]`` ``wd_in[109]``) differ from the synthesized netlist,
-       from the scan reorder after the tree. The flow is corrected
-       (8473c00), and the root has not been rebuilt with it.
-     - S2
-   * - ``lpm_root``
-     - RTL check
-     - 43 of 2,240 registers and the same macro input differ from the RTL,
-       and 40 registers on each side have no partner (``node_bit_below``,
-       ``count_child``). The rest of the fault was not traced.
-     - S2
-   * - ``lpm_root``
      - Routing and LVS
-     - 2 router violations after 21 rounds, 1 short (VDD to
-       ``u_array/_00689_`` on M3)
-     - S2
+     - 5 router violations and 1 short (VDD to a signal on M3) beside one
+       supply via stack at x 28.4 um, on the root built from synthesis.
+       R3's root, built from S3's database, keeps 1 router violation at a
+       macro pin and no short.
+     - S5, S4
    * - ``lpm_root``
-     - SRAM clock lead
-     - +12.5 to +38.4 ps at FF, 4 of 10 macros outside the planned 20 to
-       35 ps
-     - S2
-   * - ``lpm_group``
-     - Sign-off of the current database
-     - Detailed routing at 2,886 violations after nine rounds, still
-       running when recorded. Sign-off and views not reached.
-     - S2
-   * - ``lpm_group``
      - Setup at SS
-     - -72.7 ps on 180 of 7,804 endpoints, the clear register into the SRAM
-       write data of ``g_macro[7]``, before the command copies
-     - S1
-   * - ``lpm_group``
-     - Output setup
-     - -57.9 ps at SS on ``rdb_data[51]``, 6 ports (one at TT, -11.9 ps)
-     - S1
-   * - ``lpm_group``
-     - Port skew
-     - 62.6 ps at SS against 41.65 ps on 9 of 539 port registers, worst
-       ``rdb_data[62]``
-     - S1
-   * - ``lpm_group``
-     - Register clock slew
-     - 124 ps at TT against 60 ps on 2 of 2,586 pins, the scan observation
-       registers of ``g_macro[9]``'s wrapper
-     - S1
-   * - ``lpm_group``
-     - Signal slew
-     - 109 pins over 320 ps at SS, worst 509 ps, on the clear fan-out, the
-       ``test_mode`` select of the read multiplexers and two long read-back
-       port nets
-     - S1, traced in E1
-   * - ``lpm_group``
-     - Routing, DRC, LVS
-     - 8,820 router violations after three rounds, 264 DRC markers, 502
-       shorts. Routed to fifteen rounds on the same global route: 1
-       violation, no marker, no short.
-     - S1, D1
+     - -28.4 ps on 13 of 5,923 endpoints, a request input through six hold
+       buffers (+3.5 ps on R3's root)
+     - S5, S4
+   * - ``lpm_root``
+     - Port skew (41.65 ps)
+     - 43.5 ps at SS on 1 of 673 port registers (24.6 ps on R3's root)
+     - S5, S4
    * - ``lpm_group``
      - SRAM clock lead
-     - -71.5 to -10.4 ps at FF against 20 to 35 ps. At the tree stage of
-       S2, +24.4 to +32.1 ps.
-     - S1, S2
-   * - ``lpm_group``
-     - Disable-bit ECO
-     - 168 cells, -175.7 ps of setup on placement estimates, detailed
-       routing did not finish
-     - E2
-   * - ``dalmatian_lpm``
-     - Sign-off on the current partitions
-     - None. The last sign-off stands on R1's partition views.
-     - T4
+     - 3 of 10 macros lag a register that drives them by up to 2.4 ps at
+       FF. Sign-off, hold included, passes.
+     - S5
    * - ``dalmatian_lpm``
      - Setup at SS
-     - -50.6 ps on 34 endpoints, the update bus into ``u_group3``'s update
-       station
-     - T4
+     - -2.5 ps on 1 of 7,767 endpoints, ``u_group3``'s read-back into the
+       update engine
+     - T10
    * - ``dalmatian_lpm``
-     - Hold
-     - -33.3 ps at SS on ``u_group3``'s result inputs to its merge
-       station, 58 endpoints at FF (worst -24.3 ps). With the trunk on S1's
-       views, -24.5 ps on 6 endpoints after the global route's repair
-       (estimate).
-     - T4, T5
-   * - ``dalmatian_lpm``
-     - Clock tree
-     - 25 register clock pins over 60 ps at TT (worst 101 ps), port skew of
-       109 ps on 2 registers (``upd_data[50]``, the head of chain 10). With
-       the trunk, 3,098 hold buffers and a chain of 12 buffers ahead of the
-       strip's tree.
-     - T4, T5
+     - Clocks
+     - port skew 46.5 ps at FF on 1 of 315 port registers, register clock
+       slew 82.0 ps at TT on 34 of 3,124 pins
+     - T10
    * - ``dalmatian_lpm``
      - Signal slew
-     - 244 pins over 320 ps at SS, worst 783 ps on the scan enable pins of
-       ``u_group3``'s fan-out station
-     - T4
-   * - ``dalmatian_lpm``
-     - Routing and LVS
-     - 3,049 router violations after three rounds (2,877 in the pending
-       list of sign-off), 203 shorts
-     - T4
+     - 13 pins over 320 ps at SS, worst 410 ps, at the fan-out stations
+     - T10
    * - ``dalmatian_lpm``
      - DRC
-     - 1,153 markers in 13 rules in the 449 sampled windows of 2,244
+     - not run on the current top; 1,153 markers in the sampled windows of
+       run T3
      - T3
-   * - ``dalmatian_lpm``
-     - Static IR drop
-     - VDD 2.88%, VSS 2.91% against 2.0%. The current grid reads 1.64%
-       and 1.27% on our estimate, not signed off.
-     - T4, G1
    * - ``dalmatian_lpm``
      - Mutants
      - 25 of 30 caught, 26 needed. The five left change no output under
-       any input that the interface allows.
-     - V2
+       any input that the interface allows, or their proof does not end.
+     - T10
    * - ``dalmatian_lpm``
      - Levels
-     - The partitions' own sign-off runs fail, so the top cannot take them
-       as signed off.
-     - R1
+     - the root's own sign-off fails, so the top cannot take it as signed
+       off
+     - S5, T10
    * - Flat
      - Timing across levels
-     - Func SS setup -180 ps on 1,838 endpoints, hold -28 ps at SS and
-       -55 ps at FF on 196 endpoints, 31 partition port budgets over
-     - T3
-   * - All
-     - Cells
-     - 196,082 standard cells against about 125,000, most of the excess
-       hold and clock buffers
-     - S1, T4
+     - func setup -42 ps at SS on 2 endpoints, hold -5 ps at FF, 16
+       partition port budgets over, worst the root's ``fwd_*`` outputs
+       at 0.461 ns against 0.300 ns; with the ECO'd group, setup -46 ps
+     - T10, with E6

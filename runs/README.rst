@@ -513,3 +513,63 @@ without taps and macros.
      - 0 router, 0 DRC (sampled), LVS passes
      - 32,044 instances (ECO stage)
      - `The ECO's timing repair <e4_eco_timing.rst>`_
+   * - H1
+     - ``lpm_group`` and ``lpm_root`` of S5, timed with the SRAM checks derated
+     - timing probe, no layout change
+     - -0.9 (group, macro write data)
+     - 
+     - +6.8 (group, FF)
+     - 
+     - not run
+     - S5's
+     - `Derating the SRAM setup and hold checks <h1_macro_check_derate.rst>`_
+   * - T9
+     - ``dalmatian_lpm`` on S5's views, from S5's detailed routing
+     - fill step with the full reroute, partial sign-off (no DRC)
+     - -332.5
+     - -6,713
+     - +9.0 (FF)
+     - 0
+     - 0 router
+     - not recorded
+     - `The top routed again in full after DRT-1231 <t9_top_full_reroute.rst>`_
+   * - T10
+     - ``dalmatian_lpm`` on S5's views, from S5's detailed routing
+     - fill step with the dont-use list, partial sign-off (no DRC)
+     - -2.5
+     - -2.5
+     - +11.0 (FF)
+     - 0
+     - 0 router, LVS passes, DRC not run
+     - 14,331
+     - `The top routed again in full after DRT-1231 <t9_top_full_reroute.rst>`_
+   * - E5
+     - ``lpm_group`` with the disable-bit ECO, on S5's group
+     - ECO with the fold placed at its loads, sign-off stopped before mutants
+     - -46.0
+     - -598
+     - +9.4 (FF)
+     - 0
+     - 0 router, LVS passes
+     - not recorded
+     - `Placing and sizing the ECO's fold <e5_eco_placement.rst>`_
+   * - E6
+     - ``lpm_group`` with the disable-bit ECO, on S5's group
+     - ECO with the repair on global routes, SIGNOFF PASS
+     - +2.7
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 router, 0 DRC (sampled), LVS passes
+     - 28,643
+     - `Placing and sizing the ECO's fold <e5_eco_placement.rst>`_
+   * - R6
+     - ``lpm_root`` of S5, from its detailed routing
+     - fill step with the dont-use list and obstructions, timing and layout sign-off
+     - +0.8
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 32 router, 9 LVS shorts
+     - not recorded
+     - `The root's fill step again <r6_root_fill_again.rst>`_

@@ -67,3 +67,63 @@ Stopped after global routing, the repair found 21 slew violations and added
 BUFx6f beside it::
 
     ECO instances: 31957 at start, 0 moved, 122 added, 0 removed, 100.00% in place
+
+The whole stage then ran at commit 5231513 with 4 threads beside runs T10
+and R6. The router went 2,669 / 618 / 452 / 105 / 49 / 26 / 21 / 20 / 19 /
+19 / 12 / 12 / 0 in 13 rounds (4,583 s), and the patch check again found
+5,231 endpoints with 0 differing. The first sign-off failed only on the
+pending row of E4's setup miss, which no longer failed. With the row
+removed, sign-off with ``--record``::
+
+    SIGNOFF PASS lpm_group_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen group (S5)
+     - E4
+     - E5
+     - E6
+   * - Setup at SS
+     - +4.15 ps
+     - -121.1 ps
+     - -46.0 ps
+     - +2.7 ps, at a macro's write data
+   * - Hold at FF
+     - +9.5 ps
+     - +9.4 ps
+     - +9.4 ps
+     - +9.2 ps
+   * - Slew over 320 ps
+     - none
+     - none
+     - 22 pins
+     - none
+   * - Cells added, moved, removed
+     - 
+     - 87, 0, 0
+     - 84, 0, 0
+     - 122, 0, 0
+   * - Port skew, clock slew at TT
+     - 34.7 ps, 47.1 ps
+     - 
+     - 
+     - 35.0 ps, 48.2 ps
+   * - Static drop, power
+     - 0.54%, 81.2 mW
+     - 
+     - 
+     - 0.54%, 81.2 mW
+
+The worst setup path of the ECO'd group is now one of the frozen group's
+own (a command copy into ``g_macro[6]``'s write data, 1.4 ps worse than
+S5's on the same path), and no path through the fold is among the worst.
+The goal on cells moved and removed, 0% against at most 5%, passes. The
+lock check was not applicable, since the trial ran outside the project's
+checkout.
+
+.. figure:: img/lpm_group_e6_final.png
+   :width: 300
+
+   The ECO'd group of run E6, routed (``scripts/layout_image.tcl``).

@@ -10,33 +10,34 @@ partition (`lpm_group`, 10 SRAMs of 64x256 each). Every bank is read
 through a coded array of four data banks and six XOR sum banks, so any
 four reads finish in every cycle.
 
-![Routed top level (run S4): the root and four groups, shown by their outlines, over the strip that carries the top's logic](runs/img/dalmatian_lpm_s4_final.png)
+![Routed top level (run T10): the root and four groups, shown by their outlines, over the strip that carries the top's logic](runs/img/dalmatian_lpm_t10_final.png)
 
 **Status: not signed off.** The RTL is frozen (specification, RTL freeze),
 with three changes since: each SRAM has its own copies of the command
 registers (run P3), the group keeps the rebuilt disable bit of every
 tested entry for the ECO (run E3), and the group no longer stores entry 3,
-which lookups do not test (run G4). `make signoff` ran from a clean
-checkout in run S5 and rebuilt the partitions exactly as S4 had, up to
-their detailed routing. The group passes sign-off again (SIGNOFF PASS, 28 checks,
-with S4's figures),
-with only the plan's SRAM clock lead left open among its own targets. The
-root fails on one place of five router violations beside a supply via
-stack, with an LVS short there, on 28.4 ps of setup at an input and on
-43.5 ps of port skew. R3's root, built from S3's, passes everything but
-one router violation. The top's layout, its sign-off and the ECO's of S5
-had not ended when this was written. Every miss stands in
+which lookups do not test (run G4). The group passes sign-off (SIGNOFF
+PASS, 28 checks, run S5), and so does the group with the disable-bit ECO
+(run E6, SIGNOFF PASS, 28 checks). The root built from synthesis fails on five router
+violations and a short beside one supply via stack, on 28.4 ps of setup
+at a request input and on 43.5 ps of port skew (S5). Its setup is met
+with the route repair's dont-use list, set since (run R6). R3's root, built from
+S3's, passes everything but one router violation. The top on S5's
+partitions misses setup by 2.5 ps at one endpoint, port skew by 4.9 ps,
+register clock slew at 34 pins and signal slew at 13, and the top-level
+mutant bar by one (run T10). DRC was not run on it. Flat timing misses by
+42 ps of setup and 5 ps of hold (T10). Every miss stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root -28.4 ps on 13 endpoints from synthesis (S5), +3.5 ps on S3's routed root with the repair (R3); group +4.2 ps (S4 and S5); top -4.7 ps on 5 request inputs (S4) | S5, R3, S4 |
-| Hold | 8 ps uncertainty | root +5.7 ps at FF (S5), +2.7 ps (R3); group +9.5 ps at FF (S4 and S5); top +11.3 ps at FF (S4) | S5, R3, S4 |
-| Flat timing across levels | setup and hold met, partition port budgets | func SS setup -37 ps, FF hold -5 ps, 16 port budgets over, worst `u_group3` `fwd_*` 0.482 ns against 0.300 ns (S4; -180 ps and 31 over in T3) | S4, `make flat-sta` |
-| Port skew at port registers | 41.65 ps | root 43.5 ps at SS on 1 of 673 (S5), 24.6 ps (R3's root, S4); group 34.7 ps (S4); top 49.9 ps at FF on 2 of 315 (S4) | S5, S4 |
-| Register clock pin slew | 60 ps at TT | root 58.8 ps (S3); group 47.1 ps (S4); top 97.9 ps, 49 pins over (S4) | S3, S4, `make clock-report-LEVEL` |
+| Core clock, setup at SS | 833 ps | root -28.4 ps on 13 endpoints from synthesis (S5), +3.5 ps on S3's routed root with the repair (R3); group +4.2 ps (S5); group with the ECO +2.7 ps (E6); top -2.5 ps on 1 endpoint (T10) | S5, R3, E6, T10 |
+| Hold | 8 ps uncertainty | root +5.7 ps at FF (S5), +2.7 ps (R3); group +9.5 ps at FF (S5); top +11.0 ps at FF (T10) | S5, R3, T10 |
+| Flat timing across levels | setup and hold met, partition port budgets | func SS setup -42 ps on 2 endpoints, FF hold -5 ps, 16 port budgets over, worst `u_root` `fwd_*` 0.461 ns against 0.300 ns (T10 with S5's partitions; S4: -37 ps, -5 ps, 16 over); with the ECO'd group -46 ps, -5 ps, 16 over (T10 with E6) | T10, `make flat-sta`, `make flat-sta-eco` |
+| Port skew at port registers | 41.65 ps | root 43.5 ps at SS on 1 of 673 (S5), 24.6 ps (R3's root, S4); group 34.7 ps (S5); top 46.5 ps at FF on 1 of 315 (T10) | S5, S4, T10 |
+| Register clock pin slew | 60 ps at TT | root 56.3 ps (S5); group 47.1 ps (S5); top 82.0 ps, 34 pins over (T10) | S5, T10 |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
 | SLVT share | at most 35% | root 3.3% (S3), group 1.3% (S4), top 0% (T3) | S3, S4, T3, `make targets-LEVEL` |
@@ -44,13 +45,14 @@ had not ended when this was written. Every miss stands in
 | Outline | frozen: top 223,000 um2, group 37,550 um2, root 31,950 um2 | top 677.376 x 329.130 um (222,945 um2, aspect 2.06); group 129.438 x 290 um; root 110.160 x 290 um (31,946 um2, S2) | T3, S2, `make targets-dalmatian_lpm` |
 | Channels | at most 12 um | 10.098 to 10.368 um | T6, `make targets-dalmatian_lpm` |
 | M7 kept for the chip | a third of the tracks | 6,750 of 10,584 tracks free (63.8%) with the current grid, no M7 shape in the 56 reserved stripes | T6, `make targets-dalmatian_lpm` |
-| Static IR drop | 1.0% per partition, 2.0% top | root VDD 0.26%, VSS 0.28% (S3); group 0.54% (S4); top VDD 1.59%, VSS 1.21% on G1's grid and bumps (S4) | S3, S4 |
-| SRAM clock lead | 20 to 35 ps at FF (plan) | root +19.6 to +49.9 ps, 3 of 10 outside (S5), +12.4 to +35.4 ps (R3's root, S4); group +6.0 to +28.9 ps, 6 of 10 under the band (S4 and S5) | S5, S4, `make clock-report-LEVEL` |
+| Static IR drop | 1.0% per partition, 2.0% top | root 0.33% (S5); group 0.54% (S5); top VDD 1.59%, VSS 1.21% on the committed bump points (T10) | S5, T10 |
+| SRAM clock lead | no driving register clocked after its SRAM at FF; aim 20 to 35 ps (specification, Clocks and scan) | root mean leads 19.6 to 49.9 ps, earliest register +3.8 ps (S5); group mean leads 6.0 to 28.9 ps, 3 of 10 SRAMs behind a driving register by up to 2.4 ps (S5) | S5, `make clock-report-LEVEL` |
 | Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
-| Mutants | 26 of 30 at the top | 25 of 30 (83%), 26 when the proof of survivor 28 ends (once in six runs) | V2, S4 |
-| Cells | about 125,000 | 196,082 standard cells at the end of layout (group 37,337 four times, root 24,011, top 22,723), most of the excess hold and clock buffers; the root now ends at 25,001 with 1,200 hold buffers (S3) | S1, T4, S3 |
-| Routing, DRC, LVS | no router violation, DRC marker or short | root from synthesis 5 router violations and 1 short at one via stack (S5), R3's root 1 router violation and no short (S4); group no router violation, no DRC marker in the sampled windows, LVS passes (S4 and S5); top no router violation and no short (S4), DRC not yet judged on S4 | S5, S4 |
+| Mutants | 26 of 30 at the top | 25 of 30 (83%), 26 when the proof of survivor 28 ends (once in six runs) | V2, S4, T10 |
+| Cells | about 125,000 | 153,511 placed standard cells (top 14,331, root 25,096, group 28,521 four times), most of the excess hold and clock buffers; within each level's ceiling | S5, T10 |
+| Routing, DRC, LVS | no router violation, DRC marker or short | root from synthesis 5 router violations and 1 short at one via stack (S5), R3's root 1 router violation and no short (S4); group and ECO'd group no router violation, no DRC marker in the sampled windows, LVS passes (S5, E6); top no router violation, LVS passes, DRC not run (T10) | S5, S4, E6, T10 |
+| Disable-bit ECO | outline, pins and macros unchanged, at least 95% of instances in place, same limits | 0 moved, 0 removed, 122 added, outline and pins unchanged, patch equal to the patched synthesis on 5,231 endpoints; SIGNOFF PASS (28 checks), setup +2.7 ps, hold +9.2 ps | E6 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
 the SRAMs rest on typical-only views with a 10% derate and are estimates.
@@ -59,43 +61,42 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
 
 - Root from synthesis (S5): 5 router violations and an LVS short at one
   supply via stack (x 28.4 um, y 115.5 to 117.7 um), setup -28.4 ps at SS
-  on a request input through six hold buffers, port skew 43.5 ps at SS on
-  one port register, SRAM lead 19.6 to 49.9 ps. R3's root (built from S3's
-  database) has none of these and one M2 spacing at a macro pin.
-- Route repair: when the router stops on a pin without an access point
-  (DRT-1231), each attempt now runs in a process of its own (run R5). On
-  the root it met the same pin in S5 and went on from 1,209 to 33
-  violations in seven rounds, where the restart in one process had ended
-  at 931.
-- SRAM clock lead after routing: group 6.0 to 28.9 ps, 6 of 10 macros
-  under the band (S4 and S5); root 19.6 to 49.9 ps, 3 outside (S5). A
-  trim of the feeds on the extracted wires made the group's leads worse
-  once routed (run L1), so it was not kept.
-- Top (S4): setup -4.7 ps on 5 request inputs, port skew 49.9 ps, register
-  clock slew 97.9 ps at TT on 49 pins, 137 pins over the signal slew limit,
-  and the group's LEF view changed after the top was routed. Hold, IR drop,
-  LVS and routing pass. The worst clock slew is at a leaf net of
-  `g_group_foot[0]`'s merge station that the flow routed on M2 and M3 (51
-  and 42 um). The route repair now fixes slew on the extracted wires first
-  (run T8, 202 violations there), which was not yet routed to the end.
-- The top-level mutant check catches 25 of 30 against 26. Survivor 28's
-  proof did not end within its time in S4's runs, and not with the
-  configuration's patience raised to 3 either, so that setting was not
-  kept. The other four change no output under any input the interface
-  allows.
-- Flat timing (S4): setup -37 ps at SS, hold -5 ps at FF, and 16
-  partition port budgets over, the scan inputs of every partition among
-  them.
-- The disable-bit ECO: S4's sign-off missed setup by 235 ps on the new
-  gates, because the ECO's repair had timed the port budgets from an
-  ideal clock and given up on them. With that fixed and a 100 ps margin
-  the estimate is +92.5 ps (run E4). On S5's group the ECO added 87 cells
-  with every instance in place and routed them to no violation. Its
-  sign-off misses setup by 121.1 ps on 34 endpoints (S4: 235.3 ps on 69),
-  because the kept net's driver, never timed in the frozen group, is held
-  and drives a long wire to the fold. The ECO'd top has not been built.
-- The cell count is over the estimate, mostly from hold buffers, the SRAM
-  test bypass and the buffers on the macros' write data.
+  on a request input through six hold buffers, one of them an HB4xp67
+  delay cell that the route repair could take because the fill step set no
+  dont-use list (fixed since, run T9), and port skew 43.5 ps at SS on one
+  port register. The input registers hang on a leaf whose wire delay is
+  the same at SS and FF. R3's root (built from S3's database) has none of
+  these and one M2 spacing at a macro pin. With the dont-use list, S5's
+  root through its fill step again meets setup at +0.8 ps (run R6); the
+  routing obstructions tried there for the via stack made its routing worse
+  and were taken out.
+- Top (T10, on S5's partitions): setup -2.5 ps at one endpoint, port skew
+  46.5 ps at FF on one register, register clock slew 82.0 ps at TT on 34
+  pins, 13 pins over the signal slew limit, and DRC not run. Hold, IR drop,
+  LVS and routing pass. When the router stops on a pin without an access
+  point at the top, the route fix now routes every signal net from its
+  guides (runs T9 and T10).
+- The top-level mutant check catches 25 of 30 against 26 (T10). Survivor
+  28's proof did not end within its time, and not with the configuration's
+  patience raised to 3 either. The other four change no output under any
+  input the interface allows.
+- SRAM clock lead (group, S5): three macros lag a driving register by up to
+  2.4 ps at FF, against the specification's floor of 0 ps. The design
+  review of that rule also found that the macros' setup and hold checks
+  are not derated like their delays (row M1). Derating them costs the
+  group 5 ps of setup at a macro's write data, -0.9 ps, on S5's database
+  (run H1), so it waits for the partitions' next rebuild.
+- Flat timing (T10): setup -42 ps at SS on 2 endpoints, hold -5 ps at FF,
+  and 16 partition port budgets over, the scan inputs of every partition
+  among them. With the ECO'd group in all four places the setup miss is
+  -46 ps, with the same budgets over (T10 with E6).
+- The disable-bit ECO passes sign-off on S5's group with every instance in
+  place (run E6). The top signed off on its views (`dalmatian_lpm_eco`, T10
+  with E6) keeps the frozen top's misses, setup at -3.3 ps on the same
+  endpoint, and fails its levels check only on the root.
+- The cell count (153,511 placed) is over the estimate of 125,000, mostly
+  from hold buffers, the SRAM test bypass and the buffers on the macros'
+  write data. Each level is within its ceiling.
 
 ## Layout of the repository
 
