@@ -164,6 +164,12 @@ Two kinds of figure give the insertion delay:
      - 286.8 / 303.8 / 343.4 ps (56.6 ps)
      - S5
    * - ``dalmatian_lpm``
+     - Latency file, mean (hand-off view)
+     - 325.0 ps
+     - 378.4 ps
+     - 470.4 ps
+     - T10
+   * - ``dalmatian_lpm``
      - Clock report, registers, min / mean / max (skew)
      - 285.9 / 334.1 / 374.7 ps (88.8 ps)
      - not measured
@@ -380,11 +386,13 @@ checks that the budget generator stops on an unparsed constraint, on a
 budget name that matches no port and on a missing file.
 
 ``make handoff-eco`` built all 16 views of the ECO'd group from run E6's
-database. Its latency files read 179.3, 211.6 and 268.3 ps at FF, TT and
-SS, within 0.6 ps of the frozen group's (run S5). The frozen levels' views
-were last built on copies of the routed root of run S2 and the routed
-group of run S1, and the root's again on R3's database. They have not been
-built on S5's partitions or on T10's top.
+database, and ``make handoff-lpm_group`` and ``make handoff-dalmatian_lpm``
+all 16 of each level from S5's group and T10's top. The ECO'd group's
+latency files read 179.3, 211.6 and 268.3 ps at FF, TT and SS, within
+0.6 ps of the frozen group's, and the top's ``hclk`` files 85.4, 104.9 and
+140.2 ps. The root's views were last built on R3's database, and not on
+S5's root, which fails sign-off, although T10's top was built on S5's
+root views.
 
 Open misses
 -----------
