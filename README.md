@@ -27,7 +27,10 @@ partitions misses setup by 2.5 ps at one endpoint, port skew by 4.9 ps,
 register clock slew at 34 pins and signal slew at 13, and the top-level
 mutant bar by one (run T10). DRC was not run on it. Flat timing misses by
 42 ps of setup and 5 ps of hold (T10). Every miss stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure. The figures come from run S5 (commit
+25a3967, `make signoff` from a clean checkout) and from runs T10 and R6
+(commit 8c5b20c) and E6 (commit 5231513), which restarted S5's databases
+from their detailed routing.
 
 ## Targets and results
 
