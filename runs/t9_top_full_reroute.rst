@@ -1,5 +1,5 @@
 T9 and T10: the top on S5's views, routed again in full after DRT-1231
-=====================================================================
+======================================================================
 
 The top of run S5 never left its fill step: each attempt of the route fix
 met DRT-1231 at a new pin and destroyed that pin's net, and the session
