@@ -134,7 +134,7 @@ rumur (Debian package `rumur`).
 | `make model` | both Murphi models (outside CI) |
 | `make flow-LEVEL-STAGE` | one level's flow up to a stage, for example `flow-lpm_group-place` |
 | `make check-floorplan-lpm_group` | floorplan and scan targets on the placed database |
-| `make signoff` | every level rebuilt to GDS with the group's ECO, the sign-off command on each and the own checks; one verdict a level (hours, outside CI) |
+| `make signoff` | every level rebuilt to GDS with the group's ECO and the top on the ECO'd group, the sign-off command on each and the own checks, flat timing with the frozen and the ECO'd group; one verdict a level (hours, outside CI) |
 | `make abstracts` | the partitions' LEF and Liberty views, one session a corner |
 | `make handoff`, `make handoff-LEVEL`, `make handoff-eco`, `make handoff-selftest` | every level's views for chip integration in `build/handoff/frozen` and the ECO'd group's in `build/handoff/eco` (GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode, pin order, port budgets), and the budget generator's failure on bad inputs |
 | `make scan-shift-LEVEL`, `make scan-shift-selftest` | scan shift simulation through every chain of a level's final netlist, and its failure on a shortened and a broken chain |
