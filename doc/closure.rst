@@ -9,8 +9,7 @@ passes sign-off (run S5), and so does the group with the disable-bit ECO
 violations and a short beside one supply via stack, on setup at a request
 input and on port skew (S5). R3's root passes every check but one router
 violation at a macro pin. The top on S5's partitions misses setup by
-2.5 ps, with port skew, clock slew and signal slew open and DRC not run
-(run T10). ``make signoff`` has run four times from a clean checkout (S1
+2.5 ps, with port skew, clock slew and signal slew open (run T10). ``make signoff`` has run four times from a clean checkout (S1
 to S3 and S5). S4 built every level in one checkout, each restarted from
 the stage that a fix changed, and T10 restarted S5's top from its detailed
 routing. Flat timing across the levels has run in T3, S4 and T10.
@@ -531,14 +530,16 @@ S5's partitions misses setup by 2.5 ps at one endpoint (``u_group3``'s
 read-back into the update engine), port skew by 4.9 ps at FF on one
 register, register clock slew at 34 pins (82.0 ps at TT) and signal slew at
 13 pins (worst 410 ps). Hold (+11.0 ps at FF), routing, LVS, IR drop
-(1.59%), power, the bench, coverage and gatesim pass. DRC was not run.
+(1.59%), power, the bench, coverage and gatesim pass, and so does DRC in
+its own run on 449 sampled windows of 2,244.
 
 The top's layout stands for the ECO, since the group keeps its outline,
 pins and pin order. ``make eco-top`` merges its GDS again with E6's group,
 and the top's sign-off on the ECO group's views (``dalmatian_lpm_eco``,
 without DRC) gives the frozen top's misses, setup at -3.3 ps on the same
-endpoint, with hold at +11.0 ps and IR drop at 1.59%. Its levels check
-takes the ECO'd group's passing run and fails only on the root's.
+endpoint, with hold at +11.0 ps and IR drop at 1.59%. DRC was left out. Its levels check
+takes the ECO'd group's passing run and fails only on the root's. DRC was
+not run on the ECO'd top.
 
 Flat timing
 -----------

@@ -442,11 +442,6 @@ Every miss below is also a row of the sign-off pending list.
      - 13 pins over 320 ps at SS, worst 410 ps, at the fan-out stations
      - T10
    * - ``dalmatian_lpm``
-     - DRC
-     - not run on the current top; 1,153 markers in the sampled windows of
-       run T3
-     - T3
-   * - ``dalmatian_lpm``
      - Mutants
      - 25 of 30 caught, 26 needed. The five left change no output under
        any input that the interface allows, or their proof does not end.

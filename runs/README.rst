@@ -540,7 +540,7 @@ without taps and macros.
      - -2.5
      - +11.0 (FF)
      - 0
-     - 0 router, LVS passes, DRC not run
+     - 0 router, LVS passes, 0 DRC (sampled)
      - 14,331
      - `The top routed again in full after DRT-1231 <t9_top_full_reroute.rst>`_
    * - E5

@@ -124,8 +124,12 @@ partition runs::
 
 Routing, LVS, IR drop, power, the bench, coverage, gatesim, equivalence
 and the rtl check pass. The levels check fails on the root, whose S5 run
-failed. DRC was not run, since at the top it takes most of a sign-off run
-and the other checks do not yet pass.
+failed. DRC ran last on its own (12 jobs, 48 minutes) and passes in the
+449 sampled windows of 2,244, failing only on its pending row from run T3,
+which is removed::
+
+    fail pending/*: nothing fails under the pending row dalmatian_lpm:drc:*: remove the row
+    note: 716624 markers lie in 16 rules that stock blocks break too, and are not judged
 
 .. figure:: img/dalmatian_lpm_t10_final.png
 

@@ -25,7 +25,7 @@ with the route repair's dont-use list, set since (run R6). R3's root, built from
 S3's, passes everything but one router violation. The top on S5's
 partitions misses setup by 2.5 ps at one endpoint, port skew by 4.9 ps,
 register clock slew at 34 pins and signal slew at 13, and the top-level
-mutant bar by one (run T10). DRC was not run on it. Flat timing misses by
+mutant bar by one (run T10). Its DRC passes in the 449 sampled windows. Flat timing misses by
 42 ps of setup and 5 ps of hold (T10). Every miss stands in
 `signoff/pending` with its figure. The figures come from run S5 (commit
 25a3967, `make signoff` from a clean checkout) and from runs T10 and R6
@@ -54,7 +54,7 @@ from their detailed routing.
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83%), 26 when the proof of survivor 28 ends (once in six runs) | V2, S4, T10 |
 | Cells | about 125,000 | 153,511 placed standard cells (top 14,331, root 25,096, group 28,521 four times), most of the excess hold and clock buffers; within each level's ceiling | S5, T10 |
-| Routing, DRC, LVS | no router violation, DRC marker or short | root from synthesis 5 router violations and 1 short at one via stack (S5), R3's root 1 router violation and no short (S4); group and ECO'd group no router violation, no DRC marker in the sampled windows, LVS passes (S5, E6); top no router violation, LVS passes, DRC not run (T10) | S5, S4, E6, T10 |
+| Routing, DRC, LVS | no router violation, DRC marker or short | root from synthesis 5 router violations and 1 short at one via stack (S5), R3's root 1 router violation and no short (S4); group and ECO'd group no router violation, no DRC marker in the sampled windows, LVS passes (S5, E6); top no router violation, LVS passes, no DRC marker in the 449 sampled windows (T10) | S5, S4, E6, T10 |
 | Disable-bit ECO | outline, pins and macros unchanged, at least 95% of instances in place, same limits | 0 moved, 0 removed, 122 added, outline and pins unchanged, patch equal to the patched synthesis on 5,231 endpoints; SIGNOFF PASS (28 checks), setup +2.7 ps, hold +9.2 ps | E6 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
@@ -75,8 +75,8 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   and were taken out.
 - Top (T10, on S5's partitions): setup -2.5 ps at one endpoint, port skew
   46.5 ps at FF on one register, register clock slew 82.0 ps at TT on 34
-  pins, 13 pins over the signal slew limit, and DRC not run. Hold, IR drop,
-  LVS and routing pass. When the router stops on a pin without an access
+  pins and 13 pins over the signal slew limit. Hold, IR drop, LVS, routing
+  and DRC (449 sampled windows) pass. When the router stops on a pin without an access
   point at the top, the route fix now routes every signal net from its
   guides (runs T9 and T10).
 - The top-level mutant check catches 25 of 30 against 26 (T10). Survivor
