@@ -537,7 +537,7 @@ The top's layout stands for the ECO, since the group keeps its outline,
 pins and pin order. ``make eco-top`` merges its GDS again with E6's group,
 and the top's sign-off on the ECO group's views (``dalmatian_lpm_eco``,
 without DRC) gives the frozen top's misses, setup at -3.3 ps on the same
-endpoint, with hold at +11.0 ps and IR drop at 1.59%. DRC was left out. Its levels check
+endpoint, with hold at +11.0 ps and IR drop at 1.59%. Its levels check
 takes the ECO'd group's passing run and fails only on the root's. DRC was
 not run on the ECO'd top.
 
