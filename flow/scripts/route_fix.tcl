@@ -1,6 +1,10 @@
 # DETAILED ROUTING AFTER THE REPAIR
-# The nets that the route repair changed are routed after fill, each
-# attempt in a process of its own. When the router stops on a pin without
+# The nets that the route repair changed are routed again, each attempt in
+# a process of its own, with the fill taken out while the router runs and
+# put back after it, as in the flow, where fill follows the first detailed
+# route. With the fill in, the root's route fix stopped on a pin without
+# an access point and then left 94 violations after eight rounds and 160
+# after eight more, 8 of them signal shorts to supply pads (release run S6). When the router stops on a pin without
 # an access point (DRT-1231), that pin's net loses its wires too and a new
 # process routes again. A restart in the same process began from the
 # stopped run's violations and ended at 931 after seven rounds (run S4,
@@ -26,6 +30,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] route_violations.tcl]
 set block [ord::get_db_block]
+# A database that an attempt writes after a stop has no fill, and the last
+# attempt puts it back (FILL BACK below); one with nothing to route is not
+# written again.
+remove_fillers
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set full_after [expr { [info exists ::env(ROUTE_FIX_FULL_AFTER)] ? $::env(ROUTE_FIX_FULL_AFTER) : 2 }]
 set ::route_fix_rounds $::env(ROUTE_REPAIR_END_ITERATION)
@@ -86,8 +94,7 @@ if { $unrouted > 0 } {
 # LAST VIOLATIONS
 # Nets left with violations, clock nets among them, are routed again from
 # new guides. The top's router held 148 violations at the strip's clock
-# root for five rounds (run S4). Filler cells stay, since the nets keep
-# their pins.
+# root for five rounds (run S4).
 set violating [route_violation_nets $block $report]
 utl::info FLW 350 "Route fix: [dict size $violating] nets with violations routed again."
 if { [dict size $violating] > 0 } {
@@ -101,6 +108,9 @@ if { [dict size $violating] > 0 } {
   route_or_restart $block $report
 }
 
+# FILL BACK
 if { $unrouted > 0 || [dict size $violating] > 0 } {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
   orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 }
