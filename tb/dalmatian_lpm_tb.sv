@@ -16,6 +16,7 @@ module dalmatian_lpm_tb;
   localparam real DRIVE_DELAY = 0.1;
 
   // nodes with a fixed use
+  localparam int NODE_CODED = 1000;         // and 1001
   localparam int NODE_FAMILY = 777;
   localparam int NODE_WIDE = 900;
   localparam int NODE_CARRY = 1012;
@@ -2432,6 +2433,222 @@ module dalmatian_lpm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // TEST CODED_READS: EVERY STORED BIT THROUGH EVERY MACRO A PIPE READS
+  // ---------------------------------------------------------------------------
+
+  // Rows 0 to 5 of every bank are loaded at the root and in every group. Row r holds a value in
+  // the banks of coded_split[r] and its complement in the other two, so a sum bank reads all ones
+  // where its banks differ and all zeros where they agree. Rows 2t and 2t + 1 split the banks
+  // the same way with the sides swapped, so every ordered pair of banks has a row where the
+  // first holds the value and the second its complement. A lookup is aimed where every bit of
+  // its row counts: in a group the key is one entry's suffix, and at the root it takes the
+  // node's highest child (bitmap and base) or a child without a bucket (best match).
+
+  localparam int CODED_ROWS = 6;
+  localparam int CODED_PASSES = 32;
+
+  int         coded_split [CODED_ROWS] = '{4'b0011, 4'b1100, 4'b0101, 4'b1010, 4'b1001, 4'b0110};
+  bit         coded_reached [4][10];           // pipe and macro that some bank pattern reads
+  bit [255:0] coded_shown [5][4][10][2];       // level, pipe, macro, value of the macro's bit
+
+  // Row value of split type t. Type 1 inverts every field of type 0 and keeps it a plain
+  // route, so the bits that a complement cannot show take both values in one bank.
+  function automatic logic [255:0] coded_value(bit at_root, int t, logic [255:0] first);
+    logic [255:0] value = '0;
+    if (at_root) begin
+      logic [9:0] base = 10'($urandom_range(895, 128));
+      logic [63:0] bitmap = 64'({$urandom, $urandom});
+      logic [3:0] length = $urandom_range(1, 0) ? 4'd5 : 4'd10;
+      logic [19:0] nexthop = 20'($urandom);
+      if (t == 1) begin
+        base = ~first[73:64];
+        bitmap = ~first[63:0];
+        length = ~first[97:94];
+        nexthop = ~first[93:74];
+      end
+      bitmap[63] = 1'b1;
+      return {128'b0, 29'($urandom), 1'b1, length, nexthop, base, bitmap};
+    end
+    for (int e = 0; e < ENTRIES_PER_BUCKET; e++) begin
+      logic [15:0] suffix = 16'($urandom);
+      logic [19:0] nexthop = 20'($urandom);
+      logic [20:0] reserved = 21'($urandom);
+      if (e > 0) suffix[15:14] = value[15:14] ^ 2'(e);
+      if (t == 1) begin
+        suffix = ~first[64*e +: 16];
+        nexthop = ~first[64*e + 22 +: 20];
+        reserved = ~first[64*e + 42 +: 21];
+      end
+      value[64*e +: 64] = {1'b0, reserved, nexthop, 6'd32, suffix};
+    end
+    return value;
+  endfunction
+
+  // The complement of a route: at the root the best match is not valid, and in a group every
+  // length of 32 becomes 31
+  function automatic logic [255:0] coded_complement(bit at_root, logic [255:0] value);
+    logic [255:0] inverse = ~value;
+    if (at_root) return {128'b0, inverse[127:0]};
+    for (int e = 0; e < 4; e++) inverse[64*e + 63] = 1'b0;
+    for (int e = ENTRIES_PER_BUCKET; e < 4; e++) inverse[64*e +: 64] = '0;
+    return inverse;
+  endfunction
+
+  function automatic int coded_highest(logic [63:0] bitmap);
+    for (int c = 63; c > 0; c--) if (bitmap[c]) return c;
+    return 0;
+  endfunction
+
+  // Node 4 row + bank at the root, and in a group bucket 16 row + 4 bank + group, child index % 64
+  // of NODE_CODED + index / 64. A root node with a bucket on its highest child has it in the
+  // bucket of that child.
+  task automatic load_coded_rows();
+    logic [255:0] values [3];
+    int targets [$];
+    write_node(NODE_CODED, {29'($urandom), 1'b1, 4'($urandom_range(10, 0)), 20'($urandom), 10'd0, 64'hFFFF_FFFF_FFFF_FFFF});
+    write_node(NODE_CODED + 1, {29'($urandom), 1'b1, 4'($urandom_range(10, 0)), 20'($urandom), 10'd64, 64'hFFFF_FFFF_FFFF_FFFF});
+    for (int level = 0; level < 5; level++) begin
+      bit at_root = level == 0;
+      for (int t = 0; t < 3; t++) values[t] = coded_value(at_root, t, values[0]);
+      for (int row = 0; row < CODED_ROWS; row++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          logic [255:0] value = values[row / 2];
+          if (!coded_split[row][bank]) value = coded_complement(at_root, value);
+          if (at_root) begin
+            write_node(4 * row + bank, value[127:0]);
+            targets.push_back(int'(value[73:64]) + $countones(value[63:0] & ~(64'hFFFF_FFFF_FFFF_FFFF << coded_highest(value[63:0]))));
+          end else begin
+            for (int e = 0; e < ENTRIES_PER_BUCKET; e++) planned.push_back('{16 * row + 4 * bank + level - 1, e, value[64*e +: 64]});
+          end
+        end
+      end
+    end
+    targets.sort();
+    foreach (targets[i]) begin
+      if (i > 0 && targets[i] == targets[i - 1]) continue;
+      planned.push_back('{targets[i], 0, {1'b0, 21'($urandom), 20'($urandom), 6'($urandom_range(16, 1)), 16'($urandom)}});
+    end
+    write_planned();
+  endtask
+
+  function automatic logic [31:0] coded_key(bit at_root, int group, int bank, int row);
+    if (at_root) begin
+      int node_index = 4 * row + bank;
+      logic [127:0] node = model.nodes[node_index];
+      int child = coded_highest(node[63:0]);
+      if ($urandom_range(1, 0) == 1 && node[63:0] != 64'hFFFF_FFFF_FFFF_FFFF) begin
+        do child = $urandom_range(63, 0); while (node[child]);
+      end
+      return {10'(node_index), 6'(child), 16'($urandom)};
+    end else begin
+      int index = 16 * row + 4 * bank + group;
+      logic [63:0] entry = model.entry(index, $urandom_range(ENTRIES_PER_BUCKET - 1, 0));
+      return {10'(NODE_CODED + index / 64), 6'(index % 64), entry[15:0]};
+    end
+  endfunction
+
+  function automatic logic [255:0] coded_bits(bit at_root);
+    logic [255:0] bits = '0;
+    if (at_root) return {157'b0, 99'h7_FFFF_FFFF_FFFF_FFFF_FFFF_FFFF};
+    for (int e = 0; e < ENTRIES_PER_BUCKET; e++) bits[64*e +: 42] = '1;
+    return bits;
+  endfunction
+
+  // A bit is shown when its inversion in the row that the pipe rebuilds changes the result. Each
+  // macro that the pipe reads then shows its own value of that bit.
+  function automatic void note_coded_read(int level, int p, int bank, int row, logic [31:0] key, int data, int sum);
+    bit at_root = level == 0;
+    int group = level - 1;
+    bit [255:0] value = schedule::row_value(model, at_root, group, bank, row);
+    bit [255:0] partner = sum < 0 ? 256'b0 : schedule::row_value(model, at_root, group, data, row);
+    bit [255:0] wanted = coded_bits(at_root);
+    bit [26:0] right = schedule::result_with(model, at_root, key, value);
+    int own = sum < 0 ? data : sum;
+    for (int b = 0; b < 256; b++) begin
+      bit own_bit = value[b] ^ partner[b];
+      if (!wanted[b]) continue;
+      if (coded_shown[level][p][own][own_bit][b] && (sum < 0 || coded_shown[level][p][data][partner[b]][b])) continue;
+      if (schedule::result_with(model, at_root, key, value ^ (256'b1 << b)) == right) continue;
+      coded_shown[level][p][own][own_bit][b] = 1;
+      if (sum >= 0) coded_shown[level][p][data][partner[b]][b] = 1;
+    end
+  endfunction
+
+  function automatic int coded_missing(int level, bit report);
+    logic [255:0] wanted = coded_bits(level == 0);
+    string names [10] = '{"D0", "D1", "D2", "D3", "S01", "S02", "S03", "S12", "S13", "S23"};
+    int missing = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int m = 0; m < 10; m++) begin
+        if (!coded_reached[p][m]) continue;
+        for (int v = 0; v < 2; v++) begin
+          logic [255:0] absent = wanted & ~coded_shown[level][p][m][v];
+          missing += $countones(absent);
+          if (report && absent != 0) begin
+            fail($sformatf("coded reads: %0s, pipe %0d, %0s: %0d bits never shown at %0d, the lowest bit %0d",
+                           level == 0 ? "root" : $sformatf("group %0d", level - 1), p, names[m], $countones(absent), v,
+                           $clog2(absent & -absent)));
+          end
+        end
+      end
+    end
+    return missing;
+  endfunction
+
+  task automatic test_coded_reads();
+    traffic = TRAFFIC_NONE;
+    command_paced = 1;
+    load_coded_rows();
+    command_paced = 0;
+    events_check("coded reads: table load");
+
+    // macros that each pipe reads in some bank pattern
+    for (int pattern = 0; pattern < 256; pattern++) begin
+      int banks [4];
+      int data [4];
+      int sums [4];
+      int passed [$];
+      for (int p = 0; p < 4; p++) banks[p] = (pattern >> (2 * p)) & 3;
+      schedule::plan(banks, data, sums, passed);
+      for (int p = 0; p < 4; p++) begin
+        coded_reached[p][data[p]] = 1;
+        if (sums[p] >= 0) coded_reached[p][sums[p]] = 1;
+      end
+    end
+
+    // every bank pattern in rows drawn at random, until every bit has shown both values
+    traffic = TRAFFIC_PATTERN;
+    for (int level = 0; level < 5; level++) begin
+      int passes = 0;
+      while (passes < CODED_PASSES && coded_missing(level, 0) > 0) begin
+        for (int pattern = 0; pattern < 256; pattern++) begin
+          int banks [4];
+          int rows [4];
+          logic [31:0] keys [4];
+          int data [4];
+          int sums [4];
+          int passed [$];
+          for (int p = 0; p < 4; p++) begin
+            banks[p] = (pattern >> (2 * p)) & 3;
+            rows[p] = $urandom_range(CODED_ROWS - 1, 0);
+            keys[p] = coded_key(level == 0, level - 1, banks[p], rows[p]);
+          end
+          schedule::plan(banks, data, sums, passed);
+          for (int p = 0; p < 4; p++) begin
+            note_coded_read(level, p, banks[p], rows[p], keys[p], data[p], sums[p]);
+            pattern_keys.push_back(keys[p]);
+          end
+        end
+        passes++;
+      end
+      $display("coded reads: %0s, %0d passes over the 256 bank patterns", level == 0 ? "root" : $sformatf("group %0d", level - 1), passes);
+      void'(coded_missing(level, 1));
+      wait_patterns();
+    end
+    events_check("coded reads: lookups");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // PROTOCOL CASES: SEQUENCES FROM THE CROSSING AND UPDATE PIPELINE MODELS
   // ---------------------------------------------------------------------------
 
@@ -3121,6 +3338,7 @@ module dalmatian_lpm_tb;
       "both_resets": test_both_resets();
       "ahb": test_ahb();
       "drops": test_drops();
+      "coded_reads": test_coded_reads();
       "scan": test_scan();
       "protocol": test_protocol();
       "bypass": test_bypass();
