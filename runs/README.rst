@@ -723,3 +723,13 @@ without taps and macros.
      - 0 router
      - 
      - `Slew in the top's touch-up, routing attempts in processes of their own <t16_touchup_slew.rst>`_
+   * - M1
+     - ``dalmatian_lpm``
+     - bench and mutants, coded-read sweep run, 25 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Top mutants and a coded-read sweep <m1_bench_mutants.rst>`_

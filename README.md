@@ -60,7 +60,7 @@ partitions' touch-ups (which ran at 81c650f) and before the top's flow.
 | SRAM clock lead | no driving register clocked after its SRAM at FF; aim 20 to 35 ps (specification, Clocks and scan) | root mean leads 19.7 to 51.7 ps, earliest register +7.8 ps (R8); group mean leads 6.0 to 28.9 ps, 3 of 10 SRAMs behind a driving register by up to 2.4 ps (S5, G8) | R8, G8, `make clock-report-LEVEL` |
 | Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on both partitions and through all 12 chains of the top with R1's partition netlists (T4) | S2, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
-| Mutants | 26 of 30 at the top | 25 of 30 (83.3%, T16), 27 (T13, T15), 26 (T14), 25 (T10, T12): survivor 28's proof ends in time in some runs and not in others | T16, T15, T14, T13, T12, T10 |
+| Mutants | 26 of 30 at the top | 25 of 30 (83.3%, T16 and M1), 27 (T13, T15), 26 (T14), 25 (T10, T12): survivor 28's proof ends in time in some runs and not in others | M1, T16, T15, T14, T13, T12, T10 |
 | Cells | about 125,000 | 154,205 placed standard cells (top 14,918, root 25,203, group 28,521 four times), most of the excess hold and clock buffers; within each level's ceiling | T16, R8, G8 |
 | Routing, DRC, LVS | no router violation, DRC marker or short | root, group and ECO'd group: no router violation, no DRC marker in the sampled windows, LVS passes (R8, G8, E7); top the same, DRC in 449 sampled windows (T16) | R8, G8, E7, T16 |
 | Disable-bit ECO | outline, pins and macros unchanged, at least 95% of instances in place, same limits | 0 moved, 0 removed, 125 added, outline and pins unchanged, patch equal to the patched synthesis on 5,231 endpoints; SIGNOFF PASS (29 checks), setup +3.6 ps, hold +6.8 ps, on G8's group | E7 |
@@ -74,8 +74,10 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   check alone, 25 of 30 against 26 (T13 to T15 read 26 or 27 on the same
   RTL and bench). A mutant-only run with `patience = 3` read 25 again, with
   the same survivors, so the setting was taken out. The miss now stands on
-  the pending list; survivor 11 changes `out_nexthop` while it is not
-  valid, which the bench does not check. T16's touch-up repaired the 14 slew pins
+  the pending list. None of the five survivors changes an output that the
+  interface allows, and run M1, with the new bench run
+  `test=coded_reads`, read 25 again (see "M1: top mutants and a coded-read
+  sweep"). T16's touch-up repaired the 14 slew pins
   of T15 on the final extraction and routed 394 nets with the fill out, in
   a process of its own; the route fix at the top still routes every net
   again after the router stops on a pin without an access point
