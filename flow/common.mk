@@ -97,3 +97,7 @@ export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_fix.tcl
 export ROUTE_REPAIR_SETUP_MARGIN = 5
 export ROUTE_REPAIR_HOLD_MARGIN = 10
 export ROUTE_REPAIR_END_ITERATION = 7
+# The route fix's router runs up to 16 rounds. Release run S6's root went
+# 1,746 to 26 in eight, still halving each round, and routing the 26
+# violations' nets again from new guides then gave 517 and 81 after six.
+export ROUTE_FIX_END_ITERATION = 15

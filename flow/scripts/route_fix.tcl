@@ -36,7 +36,8 @@ set block [ord::get_db_block]
 remove_fillers
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set full_after [expr { [info exists ::env(ROUTE_FIX_FULL_AFTER)] ? $::env(ROUTE_FIX_FULL_AFTER) : 2 }]
-set ::route_fix_rounds $::env(ROUTE_REPAIR_END_ITERATION)
+set ::route_fix_rounds [expr { [info exists ::env(ROUTE_FIX_END_ITERATION)] ? \
+  $::env(ROUTE_FIX_END_ITERATION) : $::env(ROUTE_REPAIR_END_ITERATION) }]
 
 # Routes the design, or leaves the process with status 2 after a DRT-1231
 proc route_or_restart { block report } {
