@@ -34,3 +34,9 @@ export ECO_SPARE_REGION = 58 12 79 85
 export ECO_SPARE_GROUPS = 22
 export ECO_ROOM_STRIPS = 3
 export ECO_ROOM_STRIP_WIDTH = 0.432
+
+# CLOCK TREE
+# Leaf buffers more than 40 um from their branch driver get a driver of
+# their own at their centre (flow/scripts/clock_branch_split.tcl). In S6
+# two branches reached leaves 75 and 88 um away, 164.6 ps of slew routed.
+export CLOCK_BRANCH_REACH = 40

@@ -1,3 +1,8 @@
+# CLOCK BRANCHES
+if { [info exists ::env(CLOCK_BRANCH_REACH)] } {
+  source [file join [file dirname [info script]] clock_branch_split.tcl]
+}
+
 # SRAM CLOCKS
 source [file join [file dirname [info script]] sram_clock_taps.tcl]
 
