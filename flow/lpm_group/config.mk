@@ -40,3 +40,13 @@ export ECO_ROOM_STRIP_WIDTH = 0.432
 # their own at their centre (flow/scripts/clock_branch_split.tcl). In S6
 # two branches reached leaves 75 and 88 um away, 164.6 ps of slew routed.
 export CLOCK_BRANCH_REACH = 40
+
+# ROUTE REPAIR
+# On the routed wires a leaf takes at most two port registers: S6's route
+# repair put five on leaf 13, whose far sinks then missed slew and skew.
+export PORT_CLOCK_ROUTED_TAKES = 2
+# Clock leaves over 45 ps at SS on the extracted wires are split in two
+# (flow/scripts/clock_leaf_split.tcl). In run C5's global route the far
+# sink of leaf 13 took 50.7 ps at SS, and S6's routed slews were up to
+# twice their estimates, against sign-off's 60 ps at TT.
+export ROUTE_CLOCK_LEAF_SLEW = 45

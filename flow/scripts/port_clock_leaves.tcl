@@ -22,6 +22,10 @@ set spread [expr {$routed ? $::env(PORT_CLOCK_SPREAD_ROUTED) : $::env(PORT_CLOCK
 set reach [expr {int($::env(CLOCK_LEAF_REACH) * $dbu)}]
 set far [expr {60 * $dbu}]
 set leaf_limit $::env(CLOCK_LEAF_SINKS)
+# A move is timed on the destination's arrivals before it, so on the routed
+# wires a leaf takes at most PORT_CLOCK_ROUTED_TAKES registers.
+set takes [expr {$routed && [info exists ::env(PORT_CLOCK_ROUTED_TAKES)] ? $::env(PORT_CLOCK_ROUTED_TAKES) : -1}]
+set taken [dict create]
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -183,6 +187,9 @@ foreach candidate $candidates {
     if { $other eq $net || $span > $reach || [dict get $sinks [$other getName]] >= $leaf_limit } {
       continue
     }
+    if { $takes >= 0 && [dict exists $taken [$other getName]] && [dict get $taken [$other getName]] >= $takes } {
+      continue
+    }
     set score [expr {[offset $latencies $means] + 0.2 * $span / $dbu}]
     if { $score < $best_score } {
       set best $other
@@ -202,6 +209,7 @@ foreach candidate $candidates {
     $iterm connect $best
     dict incr sinks [$net getName] -1
     dict incr sinks [$best getName]
+    dict incr taken [$best getName]
     lappend ::port_leaf_nets [$net getName] [$best getName]
     incr moved
   }
