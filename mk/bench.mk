@@ -23,7 +23,9 @@ BENCH_TOP := dalmatian_lpm_tb
 BENCH_PERIOD_NS := 0.833
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dalmatian_lpm.json"))["files"]))')
 BENCH_MODELS := model/fakeram7_64x256.sv model/fakeram_256x128.sv model/ICGx1_ASAP7_75t_R.sv
-BENCH_FILES := model/lpm_ref_model.sv tb/lpm_bench_pkg.sv tb/dalmatian_lpm_tb.sv
+# The result merge check reaches inside the top, which the sign-off bench may
+# not do, so it is bound here and not listed in the design file.
+BENCH_FILES := model/lpm_ref_model.sv tb/lpm_bench_pkg.sv tb/dalmatian_lpm_tb.sv tb/result_merge_checks.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 # PARTITION BENCHES
