@@ -96,12 +96,96 @@ moves only when a survivor's proof ends in time and the mutant is drawn
 again, as happened in T13 to T15. No test within the interface reaches
 any of the five.
 
+Own checks for the survivors
+----------------------------
+
+The proofs of the five survivors stop at the mutant check's CPU limit, so
+the item stands on the pending list, and we added two checks of our own
+that test the facts behind the survivors on the design. Neither uses the
+mutated netlist or its proofs. The bench and both targets below were run
+on commit e849cdd.
+
+``make mutant-reach`` walks the bank scheduler alone over all 4,096 values
+of ``valid`` and ``bank`` and tests these facts on its ports, each derived
+from the greedy order (specification, Coded banks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Fact
+   * - 6
+     - The sum bank that a pipe takes is the one of its own bank and the
+       data bank it reads, so the index written is at most 23, below both
+       the bound of 32 and the mutant's 48.
+   * - 18
+     - Pipe 1 takes a pair only with D0 or D1.
+   * - 22
+     - Before each pipe, a busy S02 or S23 comes with a busy D2.
+   * - 28
+     - Pipe 1 never takes S12.
+
+It also checks that a valid pipe reads one data bank and at most one sum
+bank and an idle pipe none. All facts hold::
+
+    scheduler reach: 4096 patterns, pipe 1 takes a pair in 256, S02 or S23 busy before a pipe in 256
+    scheduler reach: pipe 1 sum banks used 000111 (S23 to S01)
+    fact holds: survivor 6: the sum bank is the pair of own and data bank, index below 32
+    fact holds: survivor 18: pipe 1 takes a pair only with D0 or D1
+    fact holds: survivor 22: a busy S02 or S23 comes with a busy D2
+    fact holds: survivor 28: pipe 1 never selects S12
+    BENCH PASS
+
+For survivor 11 the bench target now binds a check into the result merge.
+At every clock edge at which the output register is out of reset, after
+its first reset, it fails when a pipe's merged next hop is nonzero while
+its merged valid is low. The sign-off bench does not include it, since
+that bench may not reach inside the top. All 13 top runs pass with it. On
+a machine loaded to about 16, one thread, the 13 runs took 19.5 and
+19.7 s with it and 18.6 and 21.8 s without it (Verilator's walltimes,
+two passes each).
+
+``make mutant-reach-selftest`` applies three bad inputs to scratch copies
+and passes only when each fails with the expected messages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Messages
+   * - Sum banks of the pairs with D0 moved one up (``high - 1`` made ``high``)
+     - schedule, survivors 6, 22 and 28
+   * - Pair search from D3 down
+     - survivor 18
+   * - Group result register holding its next hop while no lookup is valid
+     - ``result merge: pipe 0 merged next hop 3a49c with merged valid low``
+
+The bench's own result checks also fail on the third input, with 21 wrong
+next hops on valid results before the check's message, since the merge
+ORs the four groups. It shows that the check is live, not that it sees
+more than the bench.
+
+These checks do not show the following.
+
+* Each fact is tied to its survivor by the reading of the mutated cells
+  in "Survivors" above. The walk does not show that a mutated cell acts
+  only where that reading says, for instance that survivor 18's stuck bit
+  belongs to pipe 1's pair with D3.
+* For survivor 6 the walk sees only the indices written. The index formed
+  for a bank paired with itself, which is not written, is not on the
+  ports, and the bound below 32 alone follows from the port width.
+* The merge check is simulation evidence over the bench's 13 runs, not a
+  proof. It does not cover an ``rst_n`` shorter than the interface's 8
+  cycles, under which survivor 11 shows at the ports.
+* The mutant check still reads 25 of 30. These checks do not change its
+  verdict.
+
 Not checked
 -----------
 
-* The new run was not run in the ECO'd copy (``make eco-bench``) and is
-  not in the ECO'd top's or the partitions' lists of runs. The ECO patches
-  still apply to the changed bench.
+* The new run is not in the ECO'd top's or the partitions' lists of runs.
+  In the ECO'd copy (``make eco-bench``, commit e849cdd) all 14 runs pass,
+  with the new run and the result merge check.
 * Gate-level simulation and coverage were not run with the new run.
 * The planted faults were stuck at 0 on sum banks only. Faults on the data
   banks and stuck-at-1 faults are in the run's own bookkeeping but were not

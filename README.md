@@ -77,7 +77,9 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   the pending list. None of the five survivors changes an output that the
   interface allows, and run M1, with the new bench run
   `test=coded_reads`, read 25 again (see "M1: top mutants and a coded-read
-  sweep"). T16's touch-up repaired the 14 slew pins
+  sweep"). Our own checks test the facts behind the five survivors in
+  their place (`make mutant-reach`, and the result merge check in the
+  bench target; same record, "Own checks for the survivors"). T16's touch-up repaired the 14 slew pins
   of T15 on the final extraction and routed 394 nets with the fill out, in
   a process of its own; the route fix at the top still routes every net
   again after the router stops on a pin without an access point
@@ -143,8 +145,9 @@ rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the continuous-integration checks (`.ci/run` calls it) |
 | `make lint` | Verilator lint of the RTL |
-| `make -f mk/bench.mk bench` | the testbench runs, outside sign-off |
+| `make -f mk/bench.mk bench` | the testbench runs, outside sign-off, with the result merge check bound in: a merged next hop is 0 while its valid is low (top mutant survivor 11) |
 | `make xprop`, `make xprop-selftest` | four-state reset check, and its failure on a bad input |
+| `make mutant-reach`, `make mutant-reach-selftest` | walk of the bank scheduler over all 4,096 valid and bank inputs for the facts that leave top mutant survivors 6, 18, 22 and 28 unobservable, and the failure of the walk and of the result merge check on bad inputs |
 | `make model` | both Murphi models (outside CI) |
 | `make flow-LEVEL-STAGE` | one level's flow up to a stage, for example `flow-lpm_group-place` |
 | `make check-floorplan-lpm_group` | floorplan and scan targets on the placed database |
