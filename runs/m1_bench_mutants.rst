@@ -1,5 +1,5 @@
 M1: top mutants and a coded-read sweep
-=====================================
+======================================
 
 The top's mutant check read 25 of 30 in T16, with survivors 6, 11, 18, 22
 and 28. We looked at each survivor in the mutated netlist and on the
