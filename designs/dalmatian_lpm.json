@@ -61,8 +61,7 @@
       "+test=scan +seed=9",
       "+test=protocol +seed=10",
       "+test=lengths +seed=11",
-      "+test=bypass +seed=12",
-      "+test=coded_reads +seed=13"
+      "+test=bypass +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,8 +14,7 @@ BENCH_RUNS := \
   test=scan,seed=9 \
   test=protocol,seed=10 \
   test=lengths,seed=11 \
-  test=bypass,seed=12 \
-  test=coded_reads,seed=13
+  test=bypass,seed=12
 
 BENCH_DIR := build/bench
 BENCH_OBJ := $(BENCH_DIR)/obj

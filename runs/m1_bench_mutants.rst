@@ -91,6 +91,13 @@ Results
      - 43 of 48
      - 48 of 48
 
+Sign-off's design check admits at most 12 bench runs, and T16's sign-off
+on this bench (run E8's folder, 4 jobs) failed it with 13. The sweep now
+runs at the end of ``test=banks,seed=2``, which then takes 6.4 s and
+needs 4 to 11 passes a level (the bench's 12 top runs 22 s together under
+a load of about 14). The figures above were taken with the sweep as a run
+of its own and seed 13.
+
 The mutant check stays at 25 of 30 and its pending row stays. The count
 moves only when a survivor's proof ends in time and the mutant is drawn
 again, as happened in T13 to T15. No test within the interface reaches

@@ -1536,6 +1536,9 @@ module dalmatian_lpm_tb;
     reserved_only = 0;
     events_check("banks: dropped carry");
     key_children.delete();
+
+    // coded-read sweep, on rows whose sums are all ones and all zeros
+    test_coded_reads();
   endtask
 
   task automatic test_lengths();

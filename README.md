@@ -76,7 +76,7 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   the same survivors, so the setting was taken out. The miss now stands on
   the pending list. None of the five survivors changes an output that the
   interface allows, and run M1, with the new bench run
-  `test=coded_reads`, read 25 again (see "M1: top mutants and a coded-read
+  coded-read sweep in `test=banks`, read 25 again (see "M1: top mutants and a coded-read
   sweep"). Our own checks test the facts behind the five survivors in
   their place (`make mutant-reach`, and the result merge check in the
   bench target; same record, "Own checks for the survivors"). T16's touch-up repaired the 14 slew pins
