@@ -715,14 +715,34 @@ without taps and macros.
      - `Slew in the top's touch-up, routing attempts in processes of their own <t16_touchup_slew.rst>`_
    * - S6
      - ``lpm_group``, ``make signoff`` from a clean checkout (not finished)
-     - route fix, touch-up, finish; sign-off started, then stopped unfinished
-     - +5.9 (touch-up's view)
-     - 
-     - +7.7 (touch-up's view)
+     - route fix, touch-up, finish, full sign-off, SIGNOFF FAIL (clocks)
+     - +6.0
      - 0
-     - 0 router
+     - +6.2 (FF)
+     - 0
+     - 0 router; port skew 47.0 ps, register clock slew 90.5 ps at TT
      - 
      - `Slew in the top's touch-up, routing attempts in processes of their own <t16_touchup_slew.rst>`_
+   * - S6
+     - ``lpm_root``, rebuilt from the fill step (fill out, 16 rounds)
+     - route fix, touch-up, finish, full sign-off, **SIGNOFF PASS**
+     - +5.0
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router, LVS passes, 0 DRC (sampled); port skew 25.9 ps, clock slew 36.7 ps
+     - 25,241
+     - `S6: the release run's partitions, rebuilt <s6_release_partitions.rst>`_
+   * - C5
+     - ``lpm_group``, far clock leaves with drivers of their own
+     - tree stage and global route, on S6's placement
+     - +0.2 (flow's view)
+     - 
+     - +10.1 (flow's view)
+     - 
+     - port registers at most 27.1 ps off the mean at SS on the global route (S6: 32.2)
+     - 
+     - `C4 and C5: the group's clock branches and leaves on the routed wires <c5_group_clock_branches.rst>`_
    * - M1
      - ``dalmatian_lpm``
      - bench and mutants, coded-read sweep run, 25 of 30

@@ -70,15 +70,15 @@ lpm_root,bench_cycles,35019
 lpm_root,bench_latency_cycles,14
 lpm_root,bench_latency_spread_cycles,0
 lpm_root,bench_lookups_per_128_cycles,508
-lpm_root,cell_area_um2,3226.1
+lpm_root,cell_area_um2,3233.07
 lpm_root,core_area_um2,31084.6
 lpm_root,die_area_um2,31946.4
 lpm_root,excepted_endpoints,0
 lpm_root,exceptions,2
-lpm_root,hold_slack_ns,0.006637
+lpm_root,hold_slack_ns,0.007665
 lpm_root,period_ns,0.833
-lpm_root,power_mw,106.413
-lpm_root,setup_slack_ns,0.006952
+lpm_root,power_mw,106.398
+lpm_root,setup_slack_ns,0.005025
 lpm_root,synth_cells,19685
 lpm_root,timed_endpoints,12452
-lpm_root,wire_length_um,442130
+lpm_root,wire_length_um,444369
