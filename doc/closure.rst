@@ -692,6 +692,9 @@ with the same 16 budgets over.
 On T16, with the touch-up's hold margin at 15 ps, flat timing reads
 -54 ps of setup on the same 2 endpoints and meets hold (+4 ps at FF in both
 modes), with the same 16 budgets over.
+With the ECO'd group in all four places (``make flat-sta-eco``, run E8 on
+T16's top, E7's group and R8's root) it reads -53 ps of setup on the same
+two endpoints and +3.2 ps of hold at FF, with the same 16 budgets over.
 
 .. list-table:: Flat timing, latest figures
    :header-rows: 1
@@ -711,3 +714,29 @@ modes), with the same 16 budgets over.
    * - Partition port budgets over
      - 16, worst the root's ``fwd_*`` outputs at 0.468 ns against 0.300 ns
      - T16
+
+Clean build
+-----------
+
+Release run S6 built every level with ``make signoff`` from a clean
+checkout. Its partitions missed where the recorded R8 and G8 pass, so the
+flow was fixed and both were rebuilt in the same clone from the stage that
+each fix changes (run record "S6: the release run's partitions, rebuilt").
+
+- Root. The route fix now takes the fill out while its router runs and
+  gives the router up to 16 rounds. S6's root had stopped at 160
+  violations with the fill in, 8 of them shorts to supply pads. Rebuilt
+  from its fill step, the router reached 0 in 15 rounds and the touch-up
+  0 again after its Vt swaps. The root gives SIGNOFF PASS with 28 checks
+  (setup +5.0 ps, hold +7.7 ps, port skew 25.9 ps).
+- Group. S6's tree left far leaf buffers on long branch nets, and port
+  skew read 47.0 ps at SS. Far leaf buffers now get a driver of their own
+  at the tree stage, and a routed leaf over 45 ps at SS is split. Rebuilt
+  from its tree, the group's port registers came within 27.8 ps of the
+  mean on the routed wires, so none moved, and register clock slew passes.
+  One register, ``g_copy[8].u_command/q[1]``, still ends 47.5 ps after the
+  mean at SS, after the route repair split its leaf, so the group's clock
+  check fails on it (on the pending list).
+
+The top was not built again on these partitions.
+

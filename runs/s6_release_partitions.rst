@@ -94,8 +94,31 @@ over 45 ps at SS. The group was rebuilt from its tree stage:
    * - Detailed route
      - 61 min
      - 50 min, 20,210 … 5, 0
+   * - Sign-off clock check
+     - port skew 47.0 ps at SS (2 registers), slew 90.5 ps at TT (6 pins)
+     - port skew 47.5 ps at SS (1 register), slew passes
+
+The route fix routed the changed nets in one attempt (router 201, 59, 34,
+34, 0 at its end), and the touch-up swapped cells on 22 nets. The group's
+sign-off (6 jobs) was still running when this record was written. Its
+clock check fails on one register, the one that S6 missed on::
+
+    FAIL  clocks       8 of 10 items passed, 838 s
+            fail port_skew/func/SS/clk: 0.047483 ns (at most 0.04165),
+            g_copy[8].u_command/q[1]$_DFFE_PP_/CLK at 0.3596, mean 0.3121;
+            1 of 587 port registers over
+
+Register clock slew now passes, and so do timing, routing, LVS, IR,
+power, equivalence, the bench and coverage. The register was within 27.8 ps
+of the mean on the first routing's extraction. The leaf split then moved 3
+of leaf 13's 7 sinks to a second buffer on the same input, and the route
+fix routed both leaves again, after which the register came 47.5 ps late.
+The route repair times nothing after the split, so the split's effect on
+the sinks that stay is not seen. This is on the pending list.
 
 What was not run
 ----------------
 
 The top was not built again on the new partitions, so S6 is not finished.
+The group's mutant, gate-level and DRC checks had not ended when this was
+written.
