@@ -18,27 +18,26 @@ registers (run P3), the group keeps the rebuilt disable bit of every
 tested entry for the ECO (run E3), and the group no longer stores entry 3,
 which lookups do not test (run G4). Both partitions pass sign-off with the
 SRAM setup and hold checks derated (design review, row M1): the root
-(SIGNOFF PASS, 28 checks, run R8) and the group (SIGNOFF PASS, 28 checks,
-run G8). The group with the disable-bit ECO passes too (SIGNOFF PASS, 29
-checks, run E7). The top on their views (run T16, whose route touch-up now
-also repairs slew on the final extraction) passes 28 checks, slew, setup
-(+1.1 ps), hold (+14.3 ps), clocks, levels, LVS, routing and DRC in 449
-sampled windows among them; its sign-off gives SIGNOFF FAIL on the mutant
-check alone (25 of 30 against 26), whose verdict has changed between runs
-of one commit (26 or 27 in T13 to T15), and which is now on the pending
-list. The top on the ECO'd group was last
-signed off on T15 (SIGNOFF OPEN, slew). Flat timing misses by 54 ps of
-setup at a request input and meets hold (T16). Every other miss
-stands in `signoff/pending` with its figure. R8, G8 and E7 restarted from
-R7's routed root and S5's routed group, T13 to T16 from S5's routed top
-(see the run records "R8 to T15: supply shorts and sizing in the touch-up,
-the group's check derate" and "T16: slew in the top's touch-up, routing
-attempts in processes of their own"). A `make signoff` from a clean
-checkout (run S6) has built both partitions and started the top; it is
-not finished, and its root gives SIGNOFF FAIL on 3 router violations (see
-"Open items"). S6 started at commit fec5e71; its checkout moved to 81c650f
-before any stage had read a changed file, and to d03aa6b after both
-partitions' touch-ups (which ran at 81c650f) and before the top's flow.
+(SIGNOFF PASS, 28 checks, run R8, and again from a clean build in run S6)
+and the group (SIGNOFF PASS, 28 checks, run G8). The group with the
+disable-bit ECO passes too (SIGNOFF PASS, 29 checks, run E7). The top on
+the R8 and G8 views (run T16) passes every check but the mutant check, 25
+of 30 against 26. Its five survivors change no output that the interface
+allows (run M1), and their proofs stop at the check's CPU limit, so the
+item stands on the pending list as a tool item, with two own checks in
+its place (`make mutant-reach` and the result merge check in the bench).
+Flat timing misses by 54 ps of setup at a request input and meets hold
+(T16; with the ECO'd group -53 ps and +3.2 ps, E8). Every other miss
+stands in `signoff/pending` with its figure.
+
+The release run S6 (`make signoff` from a clean checkout, in a clone of
+its own) is not finished. Its partitions were rebuilt after flow fixes
+(run record "S6: the release run's partitions, rebuilt"): the root now
+gives SIGNOFF PASS, and the group misses port skew at one register
+(47.5 ps against 41.65 ps). The top has not been built on them. S6
+started at commit fec5e71; its checkout moved forward by fast-forward
+several times, each time before the stages that the new commit changed
+were run again.
 
 ## Targets and results
 
@@ -46,7 +45,7 @@ partitions' touch-ups (which ran at 81c650f) and before the top's flow.
 |---|---|---|---|
 | Core clock, setup at SS | 833 ps | root +6.95 ps (R8), group +6.97 ps (G8), both with the SRAM checks derated and the touch-up stage; group with the ECO +3.6 ps (E7); top +1.1 ps at `req3_valid` after the touch-up with slew repair (T16), +0.6 ps (T15), -0.5 ps (T14), -17.1 ps with Vt swaps only (T13) | R8, G8, E7, T16, T15, T14, T13 |
 | Hold | 8 ps uncertainty | root +6.64 ps at FF (R8); group +6.80 ps (G8); group with the ECO +6.8 ps (E7); top +14.3 ps with the touch-up's 15 ps margin (T16), +10.2 ps (T15), -6.7 ps before the touch-up put in hold buffers (T13) | R8, G8, E7, T16, T15, T13 |
-| Flat timing across levels | setup and hold met, partition port budgets | func SS setup -54 ps on 2 endpoints (`req3_valid`), hold met (+4 ps at FF), 16 port budgets over, worst `u_root` `fwd_*` 0.468 ns against 0.300 ns (T16 with R8 and G8; T15: hold -1.4 ps on 7); with the ECO'd group -46 ps, -5 ps, 16 over (T10 with E6) | T16, T15, `make flat-sta`, `make flat-sta-eco` |
+| Flat timing across levels | setup and hold met, partition port budgets | func SS setup -54 ps on 2 endpoints (`req3_valid`), hold met (+4 ps at FF), 16 port budgets over, worst `u_root` `fwd_*` 0.468 ns against 0.300 ns (T16 with R8 and G8; T15: hold -1.4 ps on 7); with the ECO'd group -53 ps, +3.2 ps, 16 over (E8: T16 with E7) | T16, T15, E8, `make flat-sta`, `make flat-sta-eco` |
 | Port skew at port registers | 41.65 ps | root 38.5 ps (R8); group 34.7 ps (G8); top 39.1 ps (T16) | R8, G8, T16 |
 | Register clock pin slew | 60 ps at TT | root 52.8 ps (R8); group 47.1 ps (G8); top 48.8 ps (T16) | R8, G8, T16 |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
@@ -84,11 +83,11 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   a process of its own; the route fix at the top still routes every net
   again after the router stops on a pin without an access point
   (`DRT-1231`, every top run since S5), which the touch-up then repairs.
-- Release run S6 (`make signoff` from a clean checkout, not finished): the
-  root gives SIGNOFF FAIL on routing and LVS (3 router violations, one of
-  them a short, after its route fix left 8 shorts to supply pads; setup
-  +7.3 ps, hold +8.0 ps, 26 checks pass). The run was stopped unfinished
-  during the top's flow, after the group's sign-off and ECO had started.
+- Release run S6: the group's clock check fails on one port register,
+  `g_copy[8].u_command/q[1]`, 47.5 ps after the mean at SS, after the
+  route repair split its leaf on the routed wires. The top has not been
+  built on the rebuilt partitions, so S6 has no top, no ECO'd top and no
+  flat timing yet.
 - The top's `scan_out[0]` in `func` is held to 30% of the core period by the
   specification's limits (`[[timing.port]]` for every port), where the
   interface plan gives the test ports 30% of the shift period. The root's
