@@ -43,6 +43,7 @@ step early_dalmatian_lpm make ci-early-dalmatian_lpm
 step xprop make xprop
 step xprop_selftest make xprop-selftest
 step handoff_selftest make handoff-selftest
+step mutant_reach make mutant-reach
 wait "${pids[@]}"
 
 # SUMMARY
@@ -57,7 +58,7 @@ for status in "$LOG"/*.status; do
     echo "failed: $name (log $LOG/$name.log)"
   fi
 done
-expected=12
+expected=13
 if [ $((passed + failed)) -ne $expected ]; then
   echo "only $((passed + failed)) of $expected steps left a verdict"
   failed=$((failed + expected - passed - failed))
