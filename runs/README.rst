@@ -733,6 +733,26 @@ without taps and macros.
      - 0 router, LVS passes, 0 DRC (sampled); port skew 25.9 ps, clock slew 36.7 ps
      - 25,241
      - `S6: the release run's partitions, rebuilt <s6_release_partitions.rst>`_
+   * - S6
+     - ``lpm_group``, rebuilt from the tree (far leaf drivers)
+     - route fix, touch-up, finish, full sign-off, SIGNOFF FAIL (clocks, one port register)
+     - +6.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 router, LVS passes, 0 DRC (sampled); port skew 47.5 ps on one register, slew passes
+     - 28,504
+     - `S6: the release run's partitions, rebuilt <s6_release_partitions.rst>`_
+   * - T16
+     - ``dalmatian_lpm``, signed off again on the bench with the coded-read sweep
+     - full sign-off, SIGNOFF OPEN (mutants, a tool item)
+     - +1.1
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0 router, LVS passes, 0 DRC (sampled)
+     - 14,918
+     - `S6: the release run's partitions, rebuilt <s6_release_partitions.rst>`_
    * - C5
      - ``lpm_group``, far clock leaves with drivers of their own
      - tree stage and global route, on S6's placement

@@ -100,8 +100,10 @@ over 45 ps at SS. The group was rebuilt from its tree stage:
 
 The route fix routed the changed nets in one attempt (router 201, 59, 34,
 34, 0 at its end), and the touch-up swapped cells on 22 nets. The group's
-sign-off (6 jobs) was still running when this record was written. Its
-clock check fails on one register, the one that S6 missed on::
+sign-off (6 jobs, at adf1ff8's pending list, which had no row for it yet)
+gives SIGNOFF FAIL lpm_group: 27 passed; failed: clocks. Setup is +6.6 ps,
+hold +8.5 ps, mutants 93.3%, DRC 0, 28,504 cells. The clock check fails on
+one register, the one that S6 missed on::
 
     FAIL  clocks       8 of 10 items passed, 838 s
             fail port_skew/func/SS/clk: 0.047483 ns (at most 0.04165),
@@ -120,5 +122,10 @@ What was not run
 ----------------
 
 The top was not built again on the new partitions, so S6 is not finished.
-The group's mutant, gate-level and DRC checks had not ended when this was
-written.
+
+T16's top, signed off again on the bench with the coded-read sweep (12
+runs, 4 jobs, beside these builds), gives SIGNOFF OPEN dalmatian_lpm: 29
+passed; open: mutants (25 of 30, the tool item on the pending list).
+Setup +1.1 ps, hold +14.3 ps, port skew 39.1 ps, clock slew 48.8 ps, IR
+1.59%, DRC 0, router 0. A first try with the sweep as a 13th run failed
+sign-off's design check, which admits at most 12 runs.

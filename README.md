@@ -21,8 +21,8 @@ SRAM setup and hold checks derated (design review, row M1): the root
 (SIGNOFF PASS, 28 checks, run R8, and again from a clean build in run S6)
 and the group (SIGNOFF PASS, 28 checks, run G8). The group with the
 disable-bit ECO passes too (SIGNOFF PASS, 29 checks, run E7). The top on
-the R8 and G8 views (run T16) passes every check but the mutant check, 25
-of 30 against 26. Its five survivors change no output that the interface
+the R8 and G8 views (run T16) gives SIGNOFF OPEN, 29 checks passed, with
+the mutant check open at 25 of 30 against 26. Its five survivors change no output that the interface
 allows (run M1), and their proofs stop at the check's CPU limit, so the
 item stands on the pending list as a tool item, with two own checks in
 its place (`make mutant-reach` and the result merge check in the bench).
