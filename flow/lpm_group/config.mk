@@ -50,3 +50,11 @@ export PORT_CLOCK_ROUTED_TAKES = 2
 # sink of leaf 13 took 50.7 ps at SS, and S6's routed slews were up to
 # twice their estimates, against sign-off's 60 ps at TT.
 export ROUTE_CLOCK_LEAF_SLEW = 45
+
+# ROUTE TOUCH-UP
+# Port registers more than PORT_CLOCK_SPREAD_ROUTED ps off the mean on the
+# final routing's extraction move to a leaf nearer the mean, and both
+# leaves are routed again (flow/scripts/route_touchup.tcl). S6's route
+# repair split leaf 13 without timing it again, and sign-off found
+# g_copy[8].u_command/q[1] 47.5 ps after the mean at SS.
+export TOUCHUP_PORT_CLOCK = 1

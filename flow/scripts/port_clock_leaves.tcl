@@ -9,7 +9,8 @@
 # ::port_leaves_routed set: the leaves' routed wires, not their estimates,
 # then give the arrivals, the spread is PORT_CLOCK_SPREAD_ROUTED, no feed is
 # added, and ::port_leaf_nets names the leaves whose sinks changed, so that
-# their wires are routed again.
+# their wires are routed again. The route touch-up runs it once more on
+# the final routing's extraction (route_touchup.tcl, TOUCHUP_PORT_CLOCK).
 
 source /opt/signoff/sdc.tcl
 
@@ -265,8 +266,12 @@ foreach candidate [expr {$routed ? {} : $candidates}] {
 # The top's upd_write register sat 46.1 ps before the mean at FF on a leaf
 # of the update engine's clock gate, with no leaf of that gate within reach
 # (run T11).
+# ::port_leaves_delays set to 0 (the partitions' route touch-up, which
+# places no cell) leaves them out.
+set delays [expr {$routed && [info exists ::env(PORT_CLOCK_DELAY_BUFFER)] && \
+  (![info exists ::port_leaves_delays] || $::port_leaves_delays)}]
 set delayed 0
-foreach pin [expr {$routed && [info exists ::env(PORT_CLOCK_DELAY_BUFFER)] ? [dict values $port_pins] : {}}] {
+foreach pin [expr {$delays ? [dict values $port_pins] : {}}] {
   set latencies [corner_latencies $pin]
   if { ![dict size $latencies] } {
     continue

@@ -40,6 +40,29 @@ if { $keep_sdc } {
   read_sdc $::env(REPAIR_SDC)
   set_propagated_clock [all_clocks]
 }
+
+# PORT REGISTER LEAVES ON THE FINAL WIRES (TOUCHUP_PORT_CLOCK = 1)
+# The route repair moves port registers on the first routing's
+# extraction and then splits the clock leaves over the slew limit
+# (clock_leaf_split.tcl), which it does not time again. In S6's group the
+# split of leaf 13 and the routing of both halves put
+# g_copy[8].u_command/q[1] 47.5 ps after the mean register arrival at SS,
+# where it stood within 27.8 ps before the split. Here the routed
+# port-leaf step (port_clock_leaves.tcl) runs again on the final
+# extraction: a port register more than PORT_CLOCK_SPREAD_ROUTED ps off the
+# mean moves to a leaf of its branch nearer the mean, and both leaves are
+# routed again below. Without TOUCHUP_PLACEMENT no cell is placed here, so
+# no delay buffer is added.
+set placement [env_var_equals TOUCHUP_PLACEMENT 1]
+set port_leaf_nets {}
+if { [env_var_equals TOUCHUP_PORT_CLOCK 1] } {
+  set ::port_leaves_routed 1
+  set ::port_leaves_delays $placement
+  source [file join [file dirname [info script]] port_clock_leaves.tcl]
+  set ::port_leaves_routed 0
+  set port_leaf_nets $::port_leaf_nets
+}
+
 report_worst_slack -max -digits 1
 global_route -start_incremental
 # TOUCHUP_SETUP_MARGIN, if set, replaces the route repair's setup margin here.
@@ -75,7 +98,6 @@ report_worst_slack -max -digits 1
 # are taken out, the new and resized cells placed with every other cell
 # locked, the fill put back, and the nets of every new, resized or moved
 # cell routed again below.
-set placement [env_var_equals TOUCHUP_PLACEMENT 1]
 if { $placement } {
   set locations [dict create]
   foreach inst [$block getInsts] {
@@ -190,7 +212,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 360 "Route touch-up: [dict size $nets] nets of swapped cells routed again."
+foreach name $port_leaf_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    dict set nets $name $net
+  }
+}
+utl::info FLW 360 "Route touch-up: [dict size $nets] nets of swapped cells and moved port registers' leaves routed again."
 
 # NETS SHORTED TO SUPPLY VIA STACKS
 # The route fix left R7's root with one short: a wire on the M3 track at
