@@ -227,8 +227,12 @@ most 300 cycles after ``rst_n`` is released, and ``STATUS.READY`` and
 After scan test the order matters. ``scan_en`` must be low whenever a reset
 is expected to act, because a reset taken while it is high has no defined
 effect. ``test_mode`` must stay high from the last cycle of ``scan_en``
-until both resets have ended and the clear is done. Software then writes
-``CMD_ADDR`` and ``CMD_DATA0`` to ``CMD_DATA3`` again.
+until both resets have ended and the clear is done. The clear with
+``test_mode`` high writes nothing, so the table keeps the rows that it held
+before the scan test. Software then writes ``CMD_ADDR`` and ``CMD_DATA0``
+to ``CMD_DATA3`` again. After a scan test from power-up, ``rst_n`` is
+asserted once more with ``test_mode`` low, and its clear makes the coded
+banks consistent.
 
 Metal layers and the chip's M7 stripes
 --------------------------------------

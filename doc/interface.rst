@@ -117,7 +117,8 @@ edge j+2 when ``rst_n`` is low in cycle j. Counted at the ports:
   and stays high until the clear that follows the reset ends.
 
 A request accepted before the reset whose result has not appeared by then is
-lost. A result that does appear in the first cycles of the reset is correct.
+lost. When ``rst_n`` first goes low in cycle j, results due in cycles j and
+j+1 still appear, and are correct.
 
 Results
 ~~~~~~~
@@ -362,7 +363,7 @@ written, for:
 * a write to ``ID``, ``STATUS``, ``RDATA0`` or ``RDATA1``;
 * an ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0;
 * a write to ``CMD_ADDR``, ``CMD_DATA0`` to ``CMD_DATA3`` or ``CMD`` while
-  ``STATUS.BUSY`` is set;
+  ``STATUS.BUSY`` is set, or in the transfer right after a write to ``CMD``;
 * a write to ``CMD`` while ``STATUS.READY`` is clear.
 
 Reads of ``CMD`` and of the command registers are OKAY at all times.
@@ -394,9 +395,11 @@ Commands
 
 ``STATUS.BUSY`` rises with the write to ``CMD`` and falls when the command has
 taken effect, with ``RDATA0`` and ``RDATA1`` loaded for a read. A write
-command takes effect in two reserved slots, so it takes up to 256 core cycles
-plus the clock crossings (about 220 ns). A read takes up to 128 core cycles
-plus the crossings.
+command takes effect in two reserved slots and a read in one.
+``STATUS.BUSY`` falls at most 270 ``clk`` cycles plus 7 ``hclk`` cycles
+after the data phase of the write to ``CMD`` for a write, and 142 ``clk``
+cycles plus 7 ``hclk`` cycles for a read. A command written while the core
+still runs one that ``hresetn`` left running waits for it first.
 
 Where requests meet
 -------------------
@@ -424,9 +427,11 @@ Where requests meet
        ``EVENTS.INDEX_CARRY`` set.
    * - ``rst_n`` alone while a command is in progress
      - The command is discarded, whether or not it had taken effect, and
-       ``EVENTS.CMD_DISCARDED`` is set when ``STATUS.BUSY`` falls. The table
-       is cleared in any case, and the core never runs the command after its
-       reset.
+       ``EVENTS.CMD_DISCARDED`` is set when ``STATUS.BUSY`` falls. Where the
+       core had acknowledged the command before the reset, it may complete
+       as usual instead, with ``RDATA0`` and ``RDATA1`` loaded for a read
+       and no ``CMD_DISCARDED``. The table is cleared in any case, and the
+       core never runs the command after its reset.
    * - ``hresetn`` alone while a command is in progress
      - A command that the core had already taken runs to its end, and one
        that it had not taken is withdrawn. Which of the two happens is free
@@ -437,7 +442,10 @@ Where requests meet
      - Results still in the pipeline are lost, as given under Core reset
        timing. The table is cleared to zero, and ``EVENTS.CLEARED`` is set
        when the clear ends. ``EVENTS.REQ_DROPPED`` and
-       ``EVENTS.INDEX_CARRY`` are not set by the reset itself.
+       ``EVENTS.INDEX_CARRY`` are not set by the reset itself. An event
+       whose cause (a dropped request, a lookup whose bucket index reached
+       1,024, or the end of a clear) lies in the last 16 ``clk`` cycles and
+       3 ``hclk`` cycles before ``rst_n`` is asserted may be lost.
    * - ``hresetn`` alone, in mid-traffic
      - Lookups continue unchanged. The table keeps its contents.
        ``EVENTS``, ``STATUS.BUSY``, ``RDATA0`` and ``RDATA1`` are reset.
@@ -453,16 +461,22 @@ Where requests meet
    * - ``test_mode`` or ``scan_en`` high
      - Tables are never written. Results of lookups in flight are undefined.
        Pulses of ``test_mode`` alone in functional operation, with no
-       command in progress, leave the table unchanged.
+       command in progress, leave the table unchanged. A pulse of
+       ``test_mode`` leaves ``CMD_ADDR``, ``CMD_DATA0`` to ``CMD_DATA3``,
+       ``RDATA0`` and ``RDATA1`` undefined. One while a command is in
+       progress leaves the table undefined until the clear after the next
+       ``rst_n``.
    * - ``scan_en`` high
      - Every chain shifts, whatever ``test_mode`` is, so every register but
        the synchronizers loses its state, and a reset taken while
        ``scan_en`` is high has no defined effect. Software must hold
        ``test_mode`` high from the last cycle of ``scan_en`` until both
-       resets have ended and the clear is done (``STATUS.CLEARED``), then
+       resets have ended and the clear is done (``EVENTS.CLEARED``), then
        write ``CMD_ADDR`` and ``CMD_DATA0`` to ``CMD_DATA3`` again. The
-       table then keeps its rows. After scan test the clear is what makes
-       the coded banks consistent again.
+       clear with ``test_mode`` high writes nothing, so the table keeps the
+       rows that it held before the scan test. After a scan test from
+       power-up, ``rst_n`` is asserted once more with ``test_mode`` low, and
+       its clear makes the coded banks consistent.
 
 Scan chains
 -----------

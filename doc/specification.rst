@@ -757,7 +757,9 @@ of the command crossing and status above:
 * ``rst_n`` alone: the core's pipeline, update engine, acknowledge and
   toggles reset, and ``READY`` and ``ALIVE`` fall at once. The AHB-Lite side
   sees ``READY`` low two or three ``hclk`` cycles later, withdraws any
-  request and sets ``EVENTS.CMD_DISCARDED`` if one was in progress. The
+  request and sets ``EVENTS.CMD_DISCARDED`` if one was in progress. Where
+  the core had acknowledged the command before the reset, the command may
+  complete as usual instead, with no ``CMD_DISCARDED``. The
   clear that follows the reset keeps ``READY`` low for at least 256 ``clk``
   cycles, far longer than that, so the request is always withdrawn before
   the core accepts work again.
