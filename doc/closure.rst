@@ -128,7 +128,7 @@ not traced.
      - 1,104
      - R8
    * - Scan shift simulation
-     - PASS
+     - PASS on S3's root; not simulated on R8's, the delivered database
      - S3
    * - Equivalence and RTL check
      - PASS
@@ -343,7 +343,8 @@ corner, so the shortfall costs no margin that sign-off measures.
      - 1,352
      - S4
    * - Scan shift simulation
-     - PASS
+     - PASS on S4's group; not simulated on G8's or on E7's ECO'd group,
+       the delivered databases
      - S4
 
 The disable-bit ECO (run E2) was first tried on S1's routed group, where
@@ -637,6 +638,11 @@ mutant check alone, 25 of 30 (T13 to T15 read 26 or 27): slew passes,
 setup +1.1 ps at SS, hold +14.3 ps at FF, port skew 39.1 ps, register
 clock slew 48.8 ps, IR drop 1.59%, DRC in 449 sampled windows, LVS and
 levels pass.
+
+Scan shift was last simulated at the top in T4, through all 12 chains with
+R1's partition netlists, before T5 reordered the top's chains by clock
+leaf. The delivered top (T16) and the top on the ECO'd group have not been
+simulated, and neither have R8's root, G8's group or E7's ECO'd group.
 
 Flat timing
 -----------

@@ -33,7 +33,7 @@
    endclass
 --- a/tb/dalmatian_lpm_tb.sv
 +++ b/tb/dalmatian_lpm_tb.sv
-@@ -23,6 +23,7 @@
+@@ -24,6 +24,7 @@
    localparam int NODE_GROUP = 1020;         // and 1021, without a best match
    localparam int NODE_BEST = 1004;          // to 1007
    localparam int NODE_CLASS = 960;          // to 967
@@ -41,7 +41,7 @@
  
    // CLOCKS, RESETS AND TEST PORTS
    logic        clk;
-@@ -527,6 +528,7 @@
+@@ -528,6 +529,7 @@
          lookup.bypass = 0;
          in_flight[p].push_back(lookup);
          if (rule_tracking && !lookup.unchecked) note_rule(key, p);
@@ -49,7 +49,7 @@
        end
      end
    endfunction
-@@ -1134,6 +1136,10 @@
+@@ -1137,6 +1139,10 @@
        int length = int'(entry[21:16]);
        logic [15:0] offset = key[15:0] ^ entry[15:0];
        if (lpm_ref_model::entry_matches(key, entry)) matching.push_back(e);
@@ -60,7 +60,7 @@
        if (!decision::shown(key, node, row, e)) continue;
        decision_seen[group][p][e][length] = 1;
        if (length >= 17 && length <= 32) begin
-@@ -2878,6 +2884,146 @@
+@@ -3166,6 +3172,146 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -207,7 +207,7 @@
    // RUN
    // ---------------------------------------------------------------------------
  
-@@ -3007,6 +3153,9 @@
+@@ -3296,6 +3442,9 @@
      switch_index = 0;
      switch_word = 0;
      switch_value = 0;
@@ -217,7 +217,20 @@
      edge_ps = 0;
      edge_index = 0;
      hclk_stretch = 0.0;
-@@ -3055,6 +3204,7 @@
+@@ -3335,7 +3484,11 @@
+       "workload": test_workload();
+       "banks": test_banks();
+       "lengths": test_lengths();
+-      "updates": test_updates();
++      // The sign-off design check admits 12 runs, so the disable-bit run follows the updates run
++      "updates": begin
++        test_updates();
++        test_disable();
++      end
+       "core_reset": test_core_reset();
+       "fabric_reset": test_fabric_reset();
+       "both_resets": test_both_resets();
+@@ -3345,6 +3498,7 @@
        "scan": test_scan();
        "protocol": test_protocol();
        "bypass": test_bypass();

@@ -8,7 +8,7 @@ SCAN_ROOT_NETLIST ?= $(call scan_netlist,lpm_root)
 SCAN_TOP_NETLIST ?= $(call scan_netlist,dalmatian_lpm)
 SCAN_DIR := build/scan_shift
 
-.PHONY: scan-shift scan-shift-lpm_group scan-shift-lpm_root scan-shift-dalmatian_lpm scan-shift-lpm_group_eco scan-shift-selftest
+.PHONY: scan-shift scan-shift-lpm_group scan-shift-lpm_root scan-shift-dalmatian_lpm scan-shift-lpm_group_eco scan-shift-dalmatian_lpm_eco scan-shift-selftest
 
 # One level at a time, since each build takes three jobs
 scan-shift:
@@ -23,10 +23,18 @@ scan-shift-lpm_root:
 scan-shift-dalmatian_lpm:
 	bash scripts/scan_shift.sh dalmatian_lpm $(SCAN_TOP_NETLIST) $(SCAN_ROOT_NETLIST) $(SCAN_GROUP_NETLIST)
 
-# The ECO'd group keeps the frozen group's chains.
+# The ECO'd group keeps the frozen group's chains, and the ECO'd top is the
+# frozen top with the ECO'd group in all four places.
+SCAN_GROUP_ECO_NETLIST ?= $(firstword $(wildcard build/signoff/lpm_group_eco/layout/final.v) build/eco/layout/6_final.v)
+SCAN_TOP_ECO_NETLIST ?= $(firstword $(wildcard build/signoff/dalmatian_lpm_eco/layout/final.v) \
+  build/eco/top/results/asap7/dalmatian_lpm/base/6_final.v)
+
 scan-shift-lpm_group_eco:
-	SCAN_SHIFT_DIR=$(SCAN_DIR)/lpm_group_eco bash scripts/scan_shift.sh lpm_group \
-	  $(firstword $(wildcard build/signoff/lpm_group_eco/layout/final.v) build/eco/layout/6_final.v)
+	SCAN_SHIFT_DIR=$(SCAN_DIR)/lpm_group_eco bash scripts/scan_shift.sh lpm_group $(SCAN_GROUP_ECO_NETLIST)
+
+scan-shift-dalmatian_lpm_eco:
+	SCAN_SHIFT_DIR=$(SCAN_DIR)/dalmatian_lpm_eco bash scripts/scan_shift.sh dalmatian_lpm $(SCAN_TOP_ECO_NETLIST) \
+	  $(SCAN_ROOT_NETLIST) $(SCAN_GROUP_ECO_NETLIST)
 
 # SELF-TEST
 # Copies of the group netlist with one flop taken out of a chain and with one

@@ -2,13 +2,23 @@ TARGETS_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TARGETS_BUILD := $(TARGETS_REPO)/build/targets
 TARGETS_FLOW := $(TARGETS_REPO)/build/flow
 TARGETS_LEVELS := lpm_group lpm_root dalmatian_lpm
+ECO_LEVELS := lpm_group_eco dalmatian_lpm_eco
 TARGETS_STAGE ?= 6_final
 CLOCK_STAGE ?= 6_final
 TARGETS_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 FLOW_HOME ?= /opt/orfs/flow
 
-level_results = $(TARGETS_FLOW)/$(1)/results/asap7/$(1)/base
-level_logs = $(TARGETS_FLOW)/$(1)/logs/asap7/$(1)/base
+# The ECO levels are judged on the frozen level's targets. The ECO'd group
+# is the ECO stage's finished database, and the ECO'd top is the frozen
+# top's database with the ECO'd group's views. Both keep the frozen level's
+# floorplan and flow logs.
+frozen_level = $(patsubst %_eco,%,$(1))
+results_lpm_group_eco := $(TARGETS_REPO)/build/eco/layout/results/asap7/lpm_group/base
+results_dalmatian_lpm_eco := $(TARGETS_REPO)/build/eco/top/results/asap7/dalmatian_lpm/base
+level_results = $(or $(results_$(1)),$(TARGETS_FLOW)/$(1)/results/asap7/$(1)/base)
+level_logs = $(TARGETS_FLOW)/$(call frozen_level,$(1))/logs/asap7/$(call frozen_level,$(1))/base
+ECO_TOP_ABSTRACTS := $(TARGETS_BUILD)/dalmatian_lpm_eco/abstracts
+abstract_dir = $(if $(filter dalmatian_lpm_eco,$(1)),$(ECO_TOP_ABSTRACTS),$(TARGETS_FLOW)/abstracts)
 
 # Runs one check session into a log, shows it without the library
 # warnings, and passes only on a zero exit and a last line ending in PASS.
@@ -22,18 +32,18 @@ run_check = { mkdir -p $(dir $(2)); rm -f $(2); \
 # The partitions: starting utilization on the floorplan database, SLVT
 # share on TARGETS_STAGE. The top: SLVT share, channels, outline, pin
 # edges and M7 tracks on TARGETS_STAGE, which must be routed for M7.
-.PHONY: $(addprefix targets-,$(TARGETS_LEVELS))
-targets-lpm_group targets-lpm_root: targets-%:
+.PHONY: $(addprefix targets-,$(TARGETS_LEVELS) $(ECO_LEVELS))
+targets-lpm_group targets-lpm_root targets-lpm_group_eco: targets-%:
 	@status=0; \
-	$(call run_check,check_targets,$(TARGETS_BUILD)/$*/targets_utilization.log,LEVEL=$* CHECK_TARGETS=utilization \
-	  CHECK_ODB=$(call level_results,$*)/2_floorplan.odb) || status=1; \
-	$(call run_check,check_targets,$(TARGETS_BUILD)/$*/targets_slvt.log,LEVEL=$* CHECK_TARGETS=slvt \
+	$(call run_check,check_targets,$(TARGETS_BUILD)/$*/targets_utilization.log,LEVEL=$(call frozen_level,$*) \
+	  CHECK_TARGETS=utilization CHECK_ODB=$(call level_results,$(call frozen_level,$*))/2_floorplan.odb) || status=1; \
+	$(call run_check,check_targets,$(TARGETS_BUILD)/$*/targets_slvt.log,LEVEL=$(call frozen_level,$*) CHECK_TARGETS=slvt \
 	  CHECK_ODB=$(call level_results,$*)/$(TARGETS_STAGE).odb) || status=1; \
 	exit $$status
 
-targets-dalmatian_lpm:
-	@$(call run_check,check_targets,$(TARGETS_BUILD)/dalmatian_lpm/targets.log,LEVEL=dalmatian_lpm \
-	  CHECK_ODB=$(call level_results,dalmatian_lpm)/$(TARGETS_STAGE).odb)
+targets-dalmatian_lpm targets-dalmatian_lpm_eco: targets-%:
+	@$(call run_check,check_targets,$(TARGETS_BUILD)/$*/targets.log,LEVEL=dalmatian_lpm \
+	  CHECK_ODB=$(call level_results,$*)/$(TARGETS_STAGE).odb)
 
 # CLOCK REPORT
 # One session for each mode and corner. The final database is read with
@@ -41,19 +51,31 @@ targets-dalmatian_lpm:
 # slew of every clock tree pin goes to clock_slews_MODE_CORNER.txt.
 clock_spef = $(if $(filter 6_final,$(CLOCK_STAGE)),CLOCK_SPEF=$(call level_results,$(1))/6_final.spef)
 
-.PHONY: $(addprefix clock-report-,$(TARGETS_LEVELS))
-$(addprefix clock-report-,$(TARGETS_LEVELS)): clock-report-%:
+.PHONY: $(addprefix clock-report-,$(TARGETS_LEVELS) $(ECO_LEVELS))
+$(addprefix clock-report-,$(TARGETS_LEVELS) $(ECO_LEVELS)): clock-report-%:
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(call run_check,clock_report,$(TARGETS_BUILD)/$*/clock_$${mode}_$${corner}.log,LEVEL=$* \
+	    $(call run_check,clock_report,$(TARGETS_BUILD)/$*/clock_$${mode}_$${corner}.log,LEVEL=$(call frozen_level,$*) \
 	      CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_ODB=$(call level_results,$*)/$(CLOCK_STAGE).odb \
-	      CLOCK_SLEW_FILE=$(TARGETS_BUILD)/$*/clock_slews_$${mode}_$${corner}.txt \
-	      $(call clock_spef,$*) CLOCK_SDC=$(TARGETS_REPO)/flow/constraints/$*.sdc CLOCK_LOGS=$(call level_logs,$*) \
-	      ABSTRACT_DIR=$(TARGETS_FLOW)/abstracts) || status=1; \
+	      CLOCK_SLEW_FILE=$(TARGETS_BUILD)/$*/clock_slews_$${mode}_$${corner}.txt $(call clock_spef,$*) \
+	      CLOCK_SDC=$(TARGETS_REPO)/flow/constraints/$(call frozen_level,$*).sdc CLOCK_LOGS=$(call level_logs,$*) \
+	      ABSTRACT_DIR=$(call abstract_dir,$*)) || status=1; \
 	  done; \
 	done; \
 	exit $$status
+
+# The ECO'd top's clock report reads the frozen root's views and the ECO'd
+# group's, as its sign-off does.
+clock-report-dalmatian_lpm_eco: eco-top-abstracts
+
+.PHONY: eco-top-abstracts
+eco-top-abstracts:
+	mkdir -p $(ECO_TOP_ABSTRACTS)
+	for corner in slow fast; do \
+	  ln -sf $(TARGETS_FLOW)/abstracts/lpm_root_$$corner.lib $(ECO_TOP_ABSTRACTS)/lpm_root_$$corner.lib && \
+	  ln -sf $(TARGETS_REPO)/build/handoff/eco/lpm_group/lpm_group_$$corner.lib $(ECO_TOP_ABSTRACTS)/lpm_group_$$corner.lib || exit 1; \
+	done
 
 # SELF-TEST
 # Bad copies of the databases, made by make_bad_targets.tcl, and a bad

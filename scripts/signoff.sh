@@ -49,12 +49,11 @@ step eco_top make eco-top ECO_THREADS=4 && \
 wait
 
 # OWN CHECKS
-for level in lpm_group lpm_root dalmatian_lpm; do
+for level in lpm_group lpm_root dalmatian_lpm lpm_group_eco dalmatian_lpm_eco; do
   step "scan_shift_$level" make "scan-shift-$level"
   step "targets_$level" make "targets-$level"
   step "clock_$level" make "clock-report-$level"
 done
-step scan_shift_lpm_group_eco make scan-shift-lpm_group_eco
 step flat_sta make flat-sta
 step flat_sta_eco make flat-sta-eco
 step xprop make xprop
@@ -63,10 +62,7 @@ step xprop make xprop
 failed=0
 for level in lpm_group lpm_root dalmatian_lpm lpm_group_eco dalmatian_lpm_eco; do
   own=""
-  checks="scan_shift targets clock"
-  [[ $level == lpm_group_eco ]] && checks=scan_shift
-  [[ $level == dalmatian_lpm_eco ]] && checks=""
-  for check in $checks; do
+  for check in scan_shift targets clock; do
     status=$(cut -d' ' -f1 "$LOG/${check}_$level.status" 2>/dev/null || echo FAIL)
     own="$own $check ${status^^}"
   done

@@ -65,6 +65,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
 
+# PARTITION BENCH
+# The reset of the clear copies is tested on the group alone, as in the
+# frozen group's configuration.
+[[extra_bench]]
+top = "lpm_group_tb"
+files = ["build/eco/src/tb/lpm_group_tb.sv"]
+plusargs = ["+test=clear_in_reset"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
