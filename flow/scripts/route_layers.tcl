@@ -76,26 +76,22 @@ block_edge_tracks $block [$tech findLayer M2] [expr {round(0.032 * $dbu)}]
 # The flow routes the nets of its repairs incrementally without
 # -allow_congestion, so that overflow from new cells stops the stage
 # (GRT-0116). Run S7's group stopped so after 50 hold buffers, where the
-# first route had no overflow. Here the incremental route may end with
-# overflow, and then every net is routed again with the stage's own
-# arguments and congestion iterations.
+# first route had no overflow. The router drops its incremental state
+# before it checks the overflow, so here every net is then routed again
+# with the stage's own arguments and congestion iterations.
 if { [info commands flow_global_route] eq "" } {
   rename global_route flow_global_route
   proc global_route { args } {
     if { "-end_incremental" ni $args } {
       return [flow_global_route {*}$args]
     }
-    set at [lsearch -exact $args -congestion_report_file]
-    if { $at < 0 } {
-      error "Global route: an incremental route names no congestion report, so its overflow cannot be read"
-    }
-    set report [lindex $args $at+1]
-    file delete $report
-    flow_global_route {*}$args -allow_congestion
-    if { [file exists $report] && [file size $report] > 0 } {
-      utl::warn FLW 381 "Global route: overflow after the incremental route ([file tail $report]), so every net is routed again."
-      file rename -force $report $report.incremental
-      flow_global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS)
+    if { [catch { flow_global_route {*}$args } message] } {
+      if { ![string match *GRT-0116* $message] } {
+        error $message
+      }
+      utl::warn FLW 381 "Global route: overflow after an incremental route, so every net is routed again."
+      set report [lsearch -inline -glob $args *.rpt]
+      flow_global_route {*}[expr {$report ne "" ? [list -congestion_report_file $report] : {}}] {*}$::env(GLOBAL_ROUTE_ARGS)
     }
   }
 }
