@@ -746,3 +746,15 @@ each fix changes (run record "S6: the release run's partitions, rebuilt").
 
 The top was not built again on these partitions.
 
+The databases of S6 and of every earlier run were lost with a change of
+machine, and release run S7 rebuilt the partitions from a clean clone.
+The group's global route stopped on ``GRT-0116`` in the incremental route
+after the hold repair's 50 buffers, where the first route had no
+overflow. The stage now routes every net again after such a stop, which
+gave 0 overflow. The group's route touch-up also moves port registers
+that the final routing puts more than 30 ps off the mean. S7's route
+repair split no leaf and put the group's port registers within 29.2 ps of
+the mean, and the root's within 39.0 ps. Both routed (the group's route
+fix to 0, the root's to one M3 spacing to VDD before its touch-up), and
+their sign-off had not run at the time of this note.
+

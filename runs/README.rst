@@ -773,3 +773,23 @@ without taps and macros.
      - 
      - 
      - `Top mutants and a coded-read sweep <m1_bench_mutants.rst>`_
+   * - S7
+     - ``lpm_root``, clean build on a new machine
+     - route fix and touch-up (sign-off not reached)
+     - +5.1 (flow's extraction)
+     - 
+     - +9.7 (flow's extraction)
+     - 0
+     - route fix 1 (an M3 spacing to VDD)
+     - 
+     - `S7: the partitions rebuilt on a new machine <s7_new_machine_partitions.rst>`_
+   * - S7
+     - ``lpm_group``, clean build on a new machine
+     - route fix (sign-off not reached)
+     - 
+     - 
+     - 
+     - 0 (all nets routed again after GRT-0116)
+     - route fix 0
+     - 
+     - `S7: the partitions rebuilt on a new machine <s7_new_machine_partitions.rst>`_

@@ -39,6 +39,16 @@ started at commit fec5e71; its checkout moved forward by fast-forward
 several times, each time before the stages that the new commit changed
 were run again.
 
+The databases of every run up to S6 were lost with a change of machine.
+Release run S7 rebuilt the partitions from a clean clone (run record "S7:
+the partitions rebuilt on a new machine"). The group's global route now
+routes every net again when an incremental route ends with overflow, and
+its route touch-up moves port registers that the final routing puts more
+than 30 ps off the mean. Both partitions were routed, with the root's
+route fix at one M3 spacing violation before its touch-up and the
+group's at 0. Their sign-off had not run when these figures were
+written, so the figures below still come from the earlier runs.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -160,7 +170,7 @@ rumur (Debian package `rumur`).
 | `make abstracts` | the partitions' LEF and Liberty views, one session a corner |
 | `make handoff`, `make handoff-LEVEL`, `make handoff-eco`, `make handoff-selftest` | every level's views for chip integration in `build/handoff/frozen` and the ECO'd group's in `build/handoff/eco` (GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode, pin order, port budgets), and the budget generator's failure on bad inputs |
 | `make scan-shift-LEVEL`, `make scan-shift-selftest` | scan shift simulation through every chain of a level's final netlist, and its failure on a shortened and a broken chain |
-| `make targets-LEVEL`, `make targets-selftest` | SLVT share, starting utilization, channels, outline, pin edges and free M7 tracks |
+| `make targets-LEVEL`, `make targets-selftest` | SLVT share, starting utilization, channels, outline, pin edges and free M7 tracks; LEVEL may also be `lpm_group_eco` or `dalmatian_lpm_eco`, as for `clock-report-LEVEL` and `scan-shift-LEVEL` |
 | `make clock-report-LEVEL` | insertion delay, skew, clock pin slew and SRAM clock lead at each corner and mode |
 | `make flat-sta`, `make flat-sta-eco`, `make flat-sta-selftest` | flat timing of both levels with every level's netlist and parasitics, the same with the ECO'd group in all four places, and the check's failure on bad inputs |
 | `make bumps` | the top's bump feed points for static IR drop |
