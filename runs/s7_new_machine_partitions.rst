@@ -39,7 +39,9 @@ port-leaf step again on the final extraction (``TOUCHUP_PORT_CLOCK``), and
 routes both leaves of a moved register again.
 
 In S7 the route repair found port registers at most 29.2 ps off the mean
-(``rdb_data[58]``) and split no leaf, so the case of S6 did not arise.
+(``rdb_data[58]``) and split no leaf, so the case of S6 did not arise. The
+touch-up's step ran on the final extraction and read 29.4 ps, so it moved
+none.
 
 Figures
 -------
@@ -65,7 +67,9 @@ Figures
    * - Touch-up
      - setup +2.5 ps on the extraction before its Vt swaps and +5.1 ps
        after, hold +9.7 ps, 16 nets routed again
-     - running at the time of this record
+     - port registers at most 29.4 ps off the mean on the final extraction,
+       none moved; setup -5.6 ps before its Vt swaps and +8.8 ps after,
+       hold +9.7 ps, 14 nets routed again
 
 The machine also ran the CI steps on a clean clone of b5aaa4d beside these
 builds (nice 10, empty ``HOME``): 13 passed, 0 failed, in 30 min 38 s.
