@@ -69,7 +69,7 @@ Figures
        after, hold +9.7 ps, 16 nets routed again
      - port registers at most 29.4 ps off the mean on the final extraction,
        none moved; setup -5.6 ps before its Vt swaps and +8.8 ps after,
-       hold +9.7 ps, 14 nets routed again
+       hold +9.7 ps, 14 nets routed again (266, 34, 20, 1, 1, 0)
 
 The machine also ran the CI steps on a clean clone of b5aaa4d beside these
 builds (nice 10, empty ``HOME``): 13 passed, 0 failed, in 30 min 38 s.
