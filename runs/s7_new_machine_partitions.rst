@@ -66,10 +66,16 @@ Figures
      - 773, 82, 64, 8, 8, 0
    * - Touch-up
      - setup +2.5 ps on the extraction before its Vt swaps and +5.1 ps
-       after, hold +9.7 ps, 16 nets routed again
+       after, hold +9.7 ps, 16 nets routed again (58, 33, 29, 5, 5, 0)
      - port registers at most 29.4 ps off the mean on the final extraction,
        none moved; setup -5.6 ps before its Vt swaps and +8.8 ps after,
        hold +9.7 ps, 14 nets routed again (266, 34, 20, 1, 1, 0)
+
+Scan shift on S7's finished group (``make scan-shift-lpm_group``) passes
+through both chains::
+
+    sum of delays 2378, scan flops in the netlists 2378
+    scan_shift lpm_group: PASS
 
 The machine also ran the CI steps on a clean clone of b5aaa4d beside these
 builds (nice 10, empty ``HOME``): 13 passed, 0 failed, in 30 min 38 s.
@@ -94,7 +100,8 @@ Other runs of this record
 What was not run
 ----------------
 
-The partitions' sign-off, scan shift, targets and clock report, the ECO
+The partitions' sign-off, the root's scan shift, the targets and clock
+reports, the ECO
 and its sign-off, the views, the top, the ECO'd top and flat timing were
 not reached before this record. The group's port skew rows on the pending
 list still give S6's figures, because S7's group has no sign-off yet.

@@ -46,8 +46,9 @@ routes every net again when an incremental route ends with overflow, and
 its route touch-up moves port registers that the final routing puts more
 than 30 ps off the mean. Both partitions were routed, with the root's
 route fix at one M3 spacing violation before its touch-up and the
-group's at 0. Their sign-off had not run when these figures were
-written, so the figures below still come from the earlier runs.
+group's at 0, and both touch-ups routed to 0. Scan shift passes on
+S7's group (2,378 flops). Their sign-off had not run when these figures
+were written, so the figures below still come from the earlier runs.
 
 ## Targets and results
 
