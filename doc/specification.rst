@@ -687,7 +687,8 @@ Every step is one clock edge. A synchronizer's first flop may resolve to
 the value before the last change of its source. The crossing model checks
 that no command runs twice or after a core reset, that read data and every
 acknowledge belong to the command in the command registers, that no event
-is set by a reset or lost, and that ``BUSY`` can always fall and ``READY``
+is set by a reset, and that none is lost unless a reset comes before it is
+reported, and that ``BUSY`` can always fall and ``READY``
 can always rise once resets stop. The pipeline model checks that every
 lookup returns the old row or the new one whole, that every sum equals the
 XOR of its data rows, that no half node is written, that commands take
