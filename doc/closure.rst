@@ -756,5 +756,9 @@ that the final routing puts more than 30 ps off the mean. S7's route
 repair split no leaf and put the group's port registers within 29.2 ps of
 the mean, and the root's within 39.0 ps. Both routed (the group's route
 fix to 0, the root's to one M3 spacing to VDD before its touch-up), and
-their sign-off had not run at the time of this note.
+both touch-ups routed to 0. Both partitions give SIGNOFF PASS with 28
+checks: the root with setup +4.5 ps, hold +7.6 ps, port skew 39.3 ps and
+register clock slew 42.4 ps, the group with +9.3 ps, +9.8 ps, 29.3 ps
+and 32.6 ps. Scan shift passes on both. S7's ECO'd group, top and ECO'd
+top were not finished at the time of this note.
 

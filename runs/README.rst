@@ -775,21 +775,21 @@ without taps and macros.
      - `Top mutants and a coded-read sweep <m1_bench_mutants.rst>`_
    * - S7
      - ``lpm_root``, clean build on a new machine
-     - route fix and touch-up (sign-off not reached)
-     - +5.1 (flow's extraction)
-     - 
-     - +9.7 (flow's extraction)
+     - full sign-off, SIGNOFF PASS (28 checks)
+     - +4.5
      - 0
-     - route fix 1 (an M3 spacing to VDD)
-     - 
+     - +7.6 (FF)
+     - 0
+     - 0 router, LVS passes, 0 DRC (sampled); port skew 39.3 ps, clock slew 42.4 ps; scan shift passes
+     - 25,163
      - `S7: the partitions rebuilt on a new machine <s7_new_machine_partitions.rst>`_
    * - S7
      - ``lpm_group``, clean build on a new machine
-     - route fix (sign-off not reached)
-     - 
-     - 
-     - 
+     - full sign-off, SIGNOFF PASS (28 checks)
+     - +9.3
+     - 0
+     - +9.8 (FF)
      - 0 (all nets routed again after GRT-0116)
-     - route fix 0
-     - 
+     - 0 router, LVS passes, 0 DRC (sampled); port skew 29.3 ps, clock slew 32.6 ps; scan shift passes
+     - 28,422
      - `S7: the partitions rebuilt on a new machine <s7_new_machine_partitions.rst>`_

@@ -5,8 +5,17 @@ The build folder did not survive a change of machine, so every database
 of the earlier runs (R8, G8, T16, E7, S6) is gone. Release run S7 started
 ``make signoff`` from a clean clone at commit 63bf0aa with 7 threads for
 each partition. The clone moved forward by fast-forward to b5aaa4d before
-the stages that the new commits change were run again. This record stops
-where the partitions' sign-off was still to run.
+the stages that the new commits change were run again. The root's global
+route ran before 46eea1b; that change acts only after a ``GRT-0116``
+stop, which the root's route did not give.
+
+The first session's processes ended during the partitions' sign-off. The
+run went on from the saved databases in a new clone at 3715450, whose
+files were given a date before the first build, so that make judged the
+stages by the content of their inputs: the flow inputs at 3715450 are
+those of b5aaa4d, and both touch-ups found their stamps of hashes equal
+and were not run again. ``make signoff`` then ran the root's finish, the
+partitions' sign-off, the group's ECO, the views and the top's flow.
 
 Group: global route stopped on overflow
 ---------------------------------------
@@ -97,11 +106,72 @@ Other runs of this record
   lock,design,bench`` passes, and ``--only mutants`` passes (93.3% of all,
   85.0% of control).
 
+Sign-off of the partitions
+--------------------------
+
+Both partitions give SIGNOFF PASS with 28 checks (``signoff run
+signoff/LEVEL.toml -j 2 --record``, beside the ECO's layout and the top's
+flow). The two port-skew rows of S6's group were taken off the pending
+list before the group's sign-off (1dfe736), since a row under which
+nothing fails fails sign-off::
+
+    SIGNOFF PASS lpm_root: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lpm_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Root
+     - Group
+   * - Setup at SS
+     - +4.5 ps (``in_bank[1]`` to the address of ``g_macro[8]``)
+     - +9.3 ps (output ``rdb_data[55]``)
+   * - Hold at FF
+     - +7.6 ps
+     - +9.8 ps
+   * - Port skew at SS
+     - 39.3 ps (``g_copy[4].u_clear/q``), 0 of 674 over 41.65 ps
+     - 29.3 ps (``rdb_data[58]``), 0 of 587 over
+   * - Register clock slew at TT
+     - 42.4 ps
+     - 32.6 ps
+   * - Signal slew at SS
+     - 241.6 ps (at most 320)
+     - 250.1 ps
+   * - Static IR drop
+     - 0.25%
+     - 0.41%
+   * - Router violations, DRC (sampled windows)
+     - 0, 0 (70 of 348 windows)
+     - 0, 0 (76 of 377 windows)
+   * - Mutants, all and control
+     - 86.7%, 80.0%
+     - 93.3%, 95.0%
+   * - Placed cells
+     - 25,163
+     - 28,422
+   * - Time at 2 jobs
+     - 64 min
+     - 104 min
+
+Scan shift on S7's finished root (``make scan-shift-lpm_root``) passes
+too::
+
+    sum of delays 2275, scan flops in the netlists 2275
+    scan_shift lpm_root: PASS
+
+The ECO's layout on S7's group
+------------------------------
+
+``make eco-layout ECO_THREADS=4`` on S7's frozen group: 31,858
+instances at the start, 0 moved, 107 added, 0 removed (100.00% in
+place); the patch equals the patched synthesis on 5,231 endpoints, and
+its detailed route ends at 0 violations (1 h 35 min, peak 17.8 GB).
+
 What was not run
 ----------------
 
-The partitions' sign-off, the root's scan shift, the targets and clock
-reports, the ECO
-and its sign-off, the views, the top, the ECO'd top and flat timing were
-not reached before this record. The group's port skew rows on the pending
-list still give S6's figures, because S7's group has no sign-off yet.
+At the time of this record the ECO's finish and sign-off, the top's
+layout and sign-off, the ECO'd top, the targets and clock reports and
+flat timing were still to come.

@@ -37,18 +37,18 @@ lpm_group,bench_cycles,35019
 lpm_group,bench_latency_cycles,14
 lpm_group,bench_latency_spread_cycles,0
 lpm_group,bench_lookups_per_128_cycles,508
-lpm_group,cell_area_um2,3722.52
+lpm_group,cell_area_um2,3710.01
 lpm_group,core_area_um2,36633.2
 lpm_group,die_area_um2,37537
 lpm_group,excepted_endpoints,0
 lpm_group,exceptions,2
-lpm_group,hold_slack_ns,0.006802
+lpm_group,hold_slack_ns,0.00981
 lpm_group,period_ns,0.833
-lpm_group,power_mw,81.2319
-lpm_group,setup_slack_ns,0.006974
+lpm_group,power_mw,81.1453
+lpm_group,setup_slack_ns,0.009281
 lpm_group,synth_cells,25975
 lpm_group,timed_endpoints,13898
-lpm_group,wire_length_um,576191
+lpm_group,wire_length_um,572100
 lpm_group_eco,bench_cycles,34892
 lpm_group_eco,bench_latency_cycles,14
 lpm_group_eco,bench_latency_spread_cycles,0
@@ -70,15 +70,15 @@ lpm_root,bench_cycles,35019
 lpm_root,bench_latency_cycles,14
 lpm_root,bench_latency_spread_cycles,0
 lpm_root,bench_lookups_per_128_cycles,508
-lpm_root,cell_area_um2,3233.07
+lpm_root,cell_area_um2,3224.96
 lpm_root,core_area_um2,31084.6
 lpm_root,die_area_um2,31946.4
 lpm_root,excepted_endpoints,0
 lpm_root,exceptions,2
-lpm_root,hold_slack_ns,0.007665
+lpm_root,hold_slack_ns,0.007627
 lpm_root,period_ns,0.833
-lpm_root,power_mw,106.398
-lpm_root,setup_slack_ns,0.005025
+lpm_root,power_mw,106.348
+lpm_root,setup_slack_ns,0.004455
 lpm_root,synth_cells,19685
 lpm_root,timed_endpoints,12452
-lpm_root,wire_length_um,444369
+lpm_root,wire_length_um,443057

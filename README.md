@@ -18,8 +18,9 @@ registers (run P3), the group keeps the rebuilt disable bit of every
 tested entry for the ECO (run E3), and the group no longer stores entry 3,
 which lookups do not test (run G4). Both partitions pass sign-off with the
 SRAM setup and hold checks derated (design review, row M1): the root
-(SIGNOFF PASS, 28 checks, run R8, and again from a clean build in run S6)
-and the group (SIGNOFF PASS, 28 checks, run G8). The group with the
+(SIGNOFF PASS, 28 checks, run R8, and again from clean builds in runs S6
+and S7) and the group (SIGNOFF PASS, 28 checks, run G8, and from a clean
+build in run S7). The group with the
 disable-bit ECO passes too (SIGNOFF PASS, 29 checks, run E7). The top on
 the R8 and G8 views (run T16) gives SIGNOFF OPEN, 29 checks passed, with
 the mutant check open at 25 of 30 against 26. Its five survivors change no output that the interface
@@ -30,35 +31,28 @@ Flat timing misses by 54 ps of setup at a request input and meets hold
 (T16; with the ECO'd group -53 ps and +3.2 ps, E8). Every other miss
 stands in `signoff/pending` with its figure.
 
-The release run S6 (`make signoff` from a clean checkout, in a clone of
-its own) is not finished. Its partitions were rebuilt after flow fixes
-(run record "S6: the release run's partitions, rebuilt"): the root now
-gives SIGNOFF PASS, and the group misses port skew at one register
-(47.5 ps against 41.65 ps). The top has not been built on them. S6
-started at commit fec5e71; its checkout moved forward by fast-forward
-several times, each time before the stages that the new commit changed
-were run again.
-
-The databases of every run up to S6 were lost with a change of machine.
-Release run S7 rebuilt the partitions from a clean clone (run record "S7:
-the partitions rebuilt on a new machine"). The group's global route now
-routes every net again when an incremental route ends with overflow, and
-its route touch-up moves port registers that the final routing puts more
-than 30 ps off the mean. Both partitions were routed, with the root's
-route fix at one M3 spacing violation before its touch-up and the
-group's at 0, and both touch-ups routed to 0. Scan shift passes on
-S7's group (2,378 flops). Their sign-off had not run when these figures
-were written, so the figures below still come from the earlier runs.
+The databases of every run up to S6 were lost with a change of machine,
+so T16's top, E7's ECO'd group and the views built on them no longer
+exist; the figures of those runs below are as recorded. Release run S7
+(`make signoff` from a clean clone) rebuilt both partitions (run record
+"S7: the partitions rebuilt on a new machine"), and both give SIGNOFF
+PASS with 28 checks: the root with setup +4.5 ps, hold +7.6 ps and port
+skew 39.3 ps, the group with +9.3 ps, +9.8 ps and 29.3 ps. Scan shift
+passes on both. The group's global route now routes every net again when
+an incremental route ends with overflow, and its route touch-up moves
+port registers that the final routing puts more than 30 ps off the mean
+(none in S7). S7's ECO'd group, top and ECO'd top were still being built
+when these figures were written.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 833 ps | root +6.95 ps (R8), group +6.97 ps (G8), both with the SRAM checks derated and the touch-up stage; group with the ECO +3.6 ps (E7); top +1.1 ps at `req3_valid` after the touch-up with slew repair (T16), +0.6 ps (T15), -0.5 ps (T14), -17.1 ps with Vt swaps only (T13) | R8, G8, E7, T16, T15, T14, T13 |
-| Hold | 8 ps uncertainty | root +6.64 ps at FF (R8); group +6.80 ps (G8); group with the ECO +6.8 ps (E7); top +14.3 ps with the touch-up's 15 ps margin (T16), +10.2 ps (T15), -6.7 ps before the touch-up put in hold buffers (T13) | R8, G8, E7, T16, T15, T13 |
+| Core clock, setup at SS | 833 ps | root +4.5 ps (S7), +6.95 ps (R8), group +9.3 ps (S7), +6.97 ps (G8), all with the SRAM checks derated and the touch-up stage; group with the ECO +3.6 ps (E7); top +1.1 ps at `req3_valid` after the touch-up with slew repair (T16), +0.6 ps (T15), -0.5 ps (T14), -17.1 ps with Vt swaps only (T13) | S7, R8, G8, E7, T16, T15, T14, T13 |
+| Hold | 8 ps uncertainty | root +7.6 ps at FF (S7), +6.64 ps (R8); group +9.8 ps (S7), +6.80 ps (G8); group with the ECO +6.8 ps (E7); top +14.3 ps with the touch-up's 15 ps margin (T16), +10.2 ps (T15), -6.7 ps before the touch-up put in hold buffers (T13) | S7, R8, G8, E7, T16, T15, T13 |
 | Flat timing across levels | setup and hold met, partition port budgets | func SS setup -54 ps on 2 endpoints (`req3_valid`), hold met (+4 ps at FF), 16 port budgets over, worst `u_root` `fwd_*` 0.468 ns against 0.300 ns (T16 with R8 and G8; T15: hold -1.4 ps on 7); with the ECO'd group -53 ps, +3.2 ps, 16 over (E8: T16 with E7) | T16, T15, E8, `make flat-sta`, `make flat-sta-eco` |
-| Port skew at port registers | 41.65 ps | root 38.5 ps (R8); group 34.7 ps (G8); top 39.1 ps (T16) | R8, G8, T16 |
-| Register clock pin slew | 60 ps at TT | root 52.8 ps (R8); group 47.1 ps (G8); top 48.8 ps (T16) | R8, G8, T16 |
+| Port skew at port registers | 41.65 ps | root 39.3 ps (S7), 38.5 ps (R8); group 29.3 ps (S7), 34.7 ps (G8); top 39.1 ps (T16) | S7, R8, G8, T16 |
+| Register clock pin slew | 60 ps at TT | root 42.4 ps (S7), 52.8 ps (R8); group 32.6 ps (S7), 47.1 ps (G8); top 48.8 ps (T16) | S7, R8, G8, T16 |
 | Throughput | 508 lookups per 128 cycles | 508 | bench, `+test=workload` |
 | Latency | at most 18 cycles, fixed | 14, spread 0 | bench, all runs |
 | SLVT share | at most 35% | root 3.3% (S3), group 1.3% (S4), top 0% (T3) | S3, S4, T3, `make targets-LEVEL` |
@@ -66,13 +60,13 @@ were written, so the figures below still come from the earlier runs.
 | Outline | frozen: top 223,000 um2, group 37,550 um2, root 31,950 um2 | top 677.376 x 329.130 um (222,945 um2, aspect 2.06); group 129.438 x 290 um; root 110.160 x 290 um (31,946 um2, S2) | T3, S2, `make targets-dalmatian_lpm` |
 | Channels | at most 12 um | 10.098 to 10.368 um | T6, `make targets-dalmatian_lpm` |
 | M7 kept for the chip | a third of the tracks | 6,750 of 10,584 tracks free (63.8%) with the current grid, no M7 shape in the 56 reserved stripes | T6, `make targets-dalmatian_lpm` |
-| Static IR drop | 1.0% per partition, 2.0% top | root 0.34% (R8); group 0.54% (G8); top 1.59% on the committed bump points (T16) | R8, G8, T16 |
+| Static IR drop | 1.0% per partition, 2.0% top | root 0.25% (S7), 0.34% (R8); group 0.41% (S7), 0.54% (G8); top 1.59% on the committed bump points (T16) | S7, R8, G8, T16 |
 | SRAM clock lead | no driving register clocked after its SRAM at FF; aim 20 to 35 ps (specification, Clocks and scan) | root mean leads 19.7 to 51.7 ps, earliest register +7.8 ps (R8); group mean leads 6.0 to 28.9 ps, 3 of 10 SRAMs behind a driving register by up to 2.4 ps (S5, G8) | R8, G8, `make clock-report-LEVEL` |
-| Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passed on S3's root, S4's group, and through all 12 chains of the top with R1's partition netlists (T4, before T5 reordered the top's chains); the delivered databases (R8, G8, T16, E7 and the top on E7's group) are not simulated | S2, S3, S4, T4, `make scan-shift-LEVEL` |
+| Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on S7's root and group, and passed through all 12 chains of the top with R1's partition netlists (T4, before T5 reordered the top's chains); the top, the ECO'd group and the ECO'd top have no simulated delivered database (T16 and E7 were lost unsimulated, and S7's are not finished) | S7, S2, S3, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83.3%, T16 and M1), 27 (T13, T15), 26 (T14), 25 (T10, T12): survivor 28's proof ends in time in some runs and not in others | M1, T16, T15, T14, T13, T12, T10 |
 | Cells | about 125,000 | 154,205 placed standard cells (top 14,918, root 25,203, group 28,521 four times), most of the excess hold and clock buffers; within each level's ceiling | T16, R8, G8 |
-| Routing, DRC, LVS | no router violation, DRC marker or short | root, group and ECO'd group: no router violation, no DRC marker in the sampled windows, LVS passes (R8, G8, E7); top the same, DRC in 449 sampled windows (T16) | R8, G8, E7, T16 |
+| Routing, DRC, LVS | no router violation, DRC marker or short | root, group and ECO'd group: no router violation, no DRC marker in the sampled windows, LVS passes (S7's partitions, R8, G8, E7); top the same, DRC in 449 sampled windows (T16) | S7, R8, G8, E7, T16 |
 | Disable-bit ECO | outline, pins and macros unchanged, at least 95% of instances in place, same limits | 0 moved, 0 removed, 125 added, outline and pins unchanged, patch equal to the patched synthesis on 5,231 endpoints; SIGNOFF PASS (29 checks), setup +3.6 ps, hold +6.8 ps, on G8's group | E7 |
 
 Figures name the run in `runs/` that gave them. Figures on paths through
@@ -94,11 +88,9 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   a process of its own; the route fix at the top still routes every net
   again after the router stops on a pin without an access point
   (`DRT-1231`, every top run since S5), which the touch-up then repairs.
-- Release run S6: the group's clock check fails on one port register,
-  `g_copy[8].u_command/q[1]`, 47.5 ps after the mean at SS, after the
-  route repair split its leaf on the routed wires. The top has not been
-  built on the rebuilt partitions, so S6 has no top, no ECO'd top and no
-  flat timing yet.
+- Release run S7: the partitions pass sign-off; the ECO'd group, the top,
+  the ECO'd top, the hand-off views and flat timing on S7's databases are
+  not finished.
 - The top's `scan_out[0]` in `func` is held to 30% of the core period by the
   specification's limits (`[[timing.port]]` for every port), where the
   interface plan gives the test ports 30% of the shift period. The root's
@@ -123,11 +115,11 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
 - The ECO'd top (`dalmatian_lpm_eco`) was last signed off on T15's top
   with E7's group: SIGNOFF OPEN, 28 checks pass, with T15's 14 slew pins
   as its one open item. It has not been signed off on T16's top.
-- Scan shift has not been simulated on the delivered databases: R8's
-  root, G8's group, T16's top, E7's ECO'd group and the top on it. The
-  last passing runs are S3's root, S4's group and T4's top with R1's
-  partitions, before T5 reordered the top's chains by clock leaf. Each
-  level has a row on the pending list.
+- Scan shift passes on S7's root and group. It has not been simulated on
+  a delivered top, ECO'd group or ECO'd top: T16's top and E7's group were
+  lost unsimulated, and S7's are not finished. The last passing top run is
+  T4's with R1's partitions, before T5 reordered the top's chains by clock
+  leaf. Each of these levels has a row on the pending list.
 - The cell count (about 154,000 placed) is over the estimate of 125,000,
   mostly from hold buffers, the SRAM test bypass and the buffers on the
   macros' write data. Each level is within its ceiling.
