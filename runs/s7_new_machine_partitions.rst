@@ -155,6 +155,24 @@ nothing fails fails sign-off::
      - 64 min
      - 104 min
 
+.. image:: img/lpm_root_s7_final.png
+   :alt: S7's finished root, routed, with its ten SRAMs at the sides
+
+.. image:: img/lpm_group_s7_final.png
+   :alt: S7's finished group, routed, with its ten SRAMs at the sides
+
+The pictures are ``make images-LEVEL IMAGE_STAGE=6_final IMAGE_WIDTH=300``
+of the finished databases.
+
+The own checks on the finished partitions (``make targets-LEVEL`` and
+``make clock-report-LEVEL``): targets pass on both (SLVT 2.0% of the
+root's cells, 1.3% of the group's). The root's clock report passes (SRAM
+leads 16.4 to 32.5 ps at FF, earliest register +0.2 ps). The group's
+fails on one SRAM: ``g_macro[9]``'s earliest driving register is clocked
+7.8 ps after it at FF (mean lead -0.7 ps; leads -0.7 to 31.8 ps, where
+the tree stage read 22.3 to 32.5 ps on placement estimates). Sign-off
+hold passes on its inputs, and the miss is on the pending list.
+
 Scan shift on S7's finished root (``make scan-shift-lpm_root``) passes
 too::
 
@@ -173,5 +191,5 @@ What was not run
 ----------------
 
 At the time of this record the ECO's finish and sign-off, the top's
-layout and sign-off, the ECO'd top, the targets and clock reports and
-flat timing were still to come.
+layout and sign-off, the ECO'd top, their own checks and flat timing
+were still to come.

@@ -61,7 +61,7 @@ when these figures were written.
 | Channels | at most 12 um | 10.098 to 10.368 um | T6, `make targets-dalmatian_lpm` |
 | M7 kept for the chip | a third of the tracks | 6,750 of 10,584 tracks free (63.8%) with the current grid, no M7 shape in the 56 reserved stripes | T6, `make targets-dalmatian_lpm` |
 | Static IR drop | 1.0% per partition, 2.0% top | root 0.25% (S7), 0.34% (R8); group 0.41% (S7), 0.54% (G8); top 1.59% on the committed bump points (T16) | S7, R8, G8, T16 |
-| SRAM clock lead | no driving register clocked after its SRAM at FF; aim 20 to 35 ps (specification, Clocks and scan) | root mean leads 19.7 to 51.7 ps, earliest register +7.8 ps (R8); group mean leads 6.0 to 28.9 ps, 3 of 10 SRAMs behind a driving register by up to 2.4 ps (S5, G8) | R8, G8, `make clock-report-LEVEL` |
+| SRAM clock lead | no driving register clocked after its SRAM at FF; aim 20 to 35 ps (specification, Clocks and scan) | root mean leads 19.7 to 51.7 ps, earliest register +7.8 ps (R8); group mean leads -0.7 to 31.8 ps, 1 of 10 SRAMs (`g_macro[9]`) behind a driving register by up to 7.8 ps (S7; S5 and G8: 3 by up to 2.4 ps); root on S7 16.4 to 32.5 ps, earliest register +0.2 ps | S7, R8, G8, `make clock-report-LEVEL` |
 | Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on S7's root and group, and passed through all 12 chains of the top with R1's partition netlists (T4, before T5 reordered the top's chains); the top, the ECO'd group and the ECO'd top have no simulated delivered database (T16 and E7 were lost unsimulated, and S7's are not finished) | S7, S2, S3, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83.3%, T16 and M1), 27 (T13, T15), 26 (T14), 25 (T10, T12): survivor 28's proof ends in time in some runs and not in others | M1, T16, T15, T14, T13, T12, T10 |
@@ -103,9 +103,11 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   mutant check at the partitions only; `make signoff` runs it at every
   level. Its pending row (T16's 25) fails in a run that reads 26 or
   more.
-- SRAM clock lead (group, S5 and G8): three macros lag a driving register
-  by up to 2.4 ps at FF, against the specification's floor of 0 ps.
-  Sign-off hold passes on every macro input.
+- SRAM clock lead (group): on S7's group one macro, `g_macro[9]`, lags a
+  driving register by up to 7.8 ps at FF, against the specification's
+  floor of 0 ps (S5 and G8: three macros by up to 2.4 ps). The tree stage
+  put every lead at 22.3 to 32.5 ps, and the routed clock wires took the
+  rest. Sign-off hold passes on every macro input (+9.8 ps).
 - Flat timing (T16 with R8 and G8): setup -54 ps at SS on 2 endpoints,
   both the request input `req3_valid`, whose flat reference is the whole
   design's mean register arrival (533.3 ps against the top registers'
