@@ -38,7 +38,8 @@ $(foreach partition,$(PARTITIONS),$(foreach stage,$(STAGES),$(eval $(call stage_
 # touch-up whose inputs and outputs are unchanged is not run again when
 # make signoff is started again after a stop.
 touchup_inputs = $(addprefix $(REPO)/flow/scripts/,route_touchup.tcl route_touchup_route.tcl \
-  route_violations.tcl route_extract.tcl port_clock_leaves.tcl) $(REPO)/flow/$(1)/config.mk $(wildcard $(REPO)/flow/constraints/*.sdc)
+  route_violations.tcl route_extract.tcl port_clock_leaves.tcl \
+  sram_clock_feed_vt.tcl) $(REPO)/flow/$(1)/config.mk $(wildcard $(REPO)/flow/constraints/*.sdc)
 # Arguments: level, results folder, the level's ORFS command, further inputs.
 # The hashes are taken again and compared with the stamp whole, so that a
 # changed list of inputs runs the stage again too; a database equal to the

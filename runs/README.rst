@@ -793,3 +793,23 @@ without taps and macros.
      - 0 router, LVS passes, 0 DRC (sampled); port skew 29.3 ps, clock slew 32.6 ps; scan shift passes
      - 28,422
      - `S7: the partitions rebuilt on a new machine <s7_new_machine_partitions.rst>`_
+   * - S7
+     - ``lpm_group_eco``, the ECO on S7's group
+     - ECO layout (0 moved, 107 added) and full sign-off, SIGNOFF PASS (29 checks)
+     - +10.0
+     - 0
+     - +9.8 (FF)
+     - 
+     - 0 router, LVS passes, 0 DRC (sampled); port skew 29.2 ps, frozen items unchanged
+     - 28,529
+     - `S7: the partitions rebuilt on a new machine <s7_new_machine_partitions.rst>`_
+   * - L2
+     - ``lpm_group``, a copy of S7's group
+     - touch-up with SRAM feed buffers to SLVT, finished; clock report passes (earliest register +2.8 ps); partial sign-off
+     - +9.3
+     - 0
+     - +9.8 (FF)
+     - 
+     - 0 router; port skew 29.3 ps, clock slew 32.6 ps
+     - not recorded
+     - `SRAM feed buffers to SLVT in the group's route touch-up <l2_sram_feed_vt.rst>`_

@@ -187,6 +187,20 @@ instances at the start, 0 moved, 107 added, 0 removed (100.00% in
 place); the patch equals the patched synthesis on 5,231 endpoints, and
 its detailed route ends at 0 violations (1 h 35 min, peak 17.8 GB).
 
+``signoff run signoff/lpm_group_eco.toml -j 2 --record`` on the finished
+ECO'd group (2 h 0 min)::
+
+    SIGNOFF PASS lpm_group_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +10.0 ps at SS, hold +9.8 ps at FF, port skew 29.2 ps, register
+clock slew 32.6 ps, IR 0.37%, router 0, DRC 0 in the sampled windows,
+mutants 93.3% and 95.0%, 28,529 placed cells; the frozen check finds no
+change to ports, clock tree, placement, pins, pin order or outline.
+
+The group's SRAM clock lead miss is the subject of run L2 ("SRAM feed
+buffers to SLVT in the group's route touch-up"), which ran on a copy of
+this group beside the run.
+
 What was not run
 ----------------
 

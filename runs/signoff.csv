@@ -53,19 +53,19 @@ lpm_group_eco,bench_cycles,34892
 lpm_group_eco,bench_latency_cycles,14
 lpm_group_eco,bench_latency_spread_cycles,0
 lpm_group_eco,bench_lookups_per_128_cycles,508
-lpm_group_eco,cell_area_um2,3736.23
+lpm_group_eco,cell_area_um2,3720.63
 lpm_group_eco,cells_not_in_place_share,0
 lpm_group_eco,core_area_um2,36633.2
 lpm_group_eco,die_area_um2,37537
 lpm_group_eco,excepted_endpoints,0
 lpm_group_eco,exceptions,2
-lpm_group_eco,hold_slack_ns,0.006833
+lpm_group_eco,hold_slack_ns,0.009797
 lpm_group_eco,period_ns,0.833
-lpm_group_eco,power_mw,81.2155
-lpm_group_eco,setup_slack_ns,0.003608
+lpm_group_eco,power_mw,81.1267
+lpm_group_eco,setup_slack_ns,0.010002
 lpm_group_eco,synth_cells,26187
 lpm_group_eco,timed_endpoints,13898
-lpm_group_eco,wire_length_um,578728
+lpm_group_eco,wire_length_um,574474
 lpm_root,bench_cycles,35019
 lpm_root,bench_latency_cycles,14
 lpm_root,bench_latency_spread_cycles,0

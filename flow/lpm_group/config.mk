@@ -58,3 +58,11 @@ export ROUTE_CLOCK_LEAF_SLEW = 45
 # repair split leaf 13 without timing it again, and sign-off found
 # g_copy[8].u_command/q[1] 47.5 ps after the mean at SS.
 export TOUCHUP_PORT_CLOCK = 1
+# SRAM feed buffers go to SLVT on the final routing's extraction until each
+# macro's earliest driving register is clocked TOUCHUP_SRAM_LEAD_FLOOR ps
+# after it at the fast corner (flow/scripts/sram_clock_feed_vt.tcl). S7's
+# group finished with g_macro[9]'s earliest driving register 7.8 ps before
+# the macro's clock; on a copy of its final database the four feed buffers
+# of g_macro[9] in SLVT gave +2.8 ps (run L2).
+export TOUCHUP_SRAM_LEAD = 1
+export TOUCHUP_SRAM_LEAD_FLOOR = 2

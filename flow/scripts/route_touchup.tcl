@@ -63,6 +63,13 @@ if { [env_var_equals TOUCHUP_PORT_CLOCK 1] } {
   set port_leaf_nets $::port_leaf_nets
 }
 
+# SRAM CLOCK LEAD ON THE FINAL WIRES (TOUCHUP_SRAM_LEAD = 1)
+# Feed buffers of a macro clocked after a register that drives it go to
+# SLVT (sram_clock_feed_vt.tcl), before the setup repair below.
+if { [env_var_equals TOUCHUP_SRAM_LEAD 1] } {
+  source [file join [file dirname [info script]] sram_clock_feed_vt.tcl]
+}
+
 report_worst_slack -max -digits 1
 global_route -start_incremental
 # TOUCHUP_SETUP_MARGIN, if set, replaces the route repair's setup margin here.

@@ -41,8 +41,9 @@ skew 39.3 ps, the group with +9.3 ps, +9.8 ps and 29.3 ps. Scan shift
 passes on both. The group's global route now routes every net again when
 an incremental route ends with overflow, and its route touch-up moves
 port registers that the final routing puts more than 30 ps off the mean
-(none in S7). S7's ECO'd group, top and ECO'd top were still being built
-when these figures were written.
+(none in S7). The disable-bit ECO on S7's group gives SIGNOFF PASS with
+29 checks (0 cells moved, 107 added, setup +10.0 ps, hold +9.8 ps). S7's
+top and ECO'd top were still being built when these figures were written.
 
 ## Targets and results
 
@@ -88,9 +89,9 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   a process of its own; the route fix at the top still routes every net
   again after the router stops on a pin without an access point
   (`DRT-1231`, every top run since S5), which the touch-up then repairs.
-- Release run S7: the partitions pass sign-off; the ECO'd group, the top,
-  the ECO'd top, the hand-off views and flat timing on S7's databases are
-  not finished.
+- Release run S7: the partitions and the ECO'd group pass sign-off; the
+  top, the ECO'd top, the hand-off views and flat timing on S7's databases
+  are not finished.
 - The top's `scan_out[0]` in `func` is held to 30% of the core period by the
   specification's limits (`[[timing.port]]` for every port), where the
   interface plan gives the test ports 30% of the shift period. The root's
@@ -107,7 +108,11 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
   driving register by up to 7.8 ps at FF, against the specification's
   floor of 0 ps (S5 and G8: three macros by up to 2.4 ps). The tree stage
   put every lead at 22.3 to 32.5 ps, and the routed clock wires took the
-  rest. Sign-off hold passes on every macro input (+9.8 ps).
+  rest. Sign-off hold passes on every macro input (+9.8 ps). The route
+  touch-up now swaps such a macro's feed buffers to SLVT on the final
+  extraction: on a copy of S7's group (run L2) the earliest register came
+  to +2.8 ps and the clock report passes. S7's group was built before
+  this step.
 - Flat timing (T16 with R8 and G8): setup -54 ps at SS on 2 endpoints,
   both the request input `req3_valid`, whose flat reference is the whole
   design's mean register arrival (533.3 ps against the top registers'
