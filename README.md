@@ -63,7 +63,7 @@ top and ECO'd top were still being built when these figures were written.
 | M7 kept for the chip | a third of the tracks | 6,750 of 10,584 tracks free (63.8%) with the current grid, no M7 shape in the 56 reserved stripes | T6, `make targets-dalmatian_lpm` |
 | Static IR drop | 1.0% per partition, 2.0% top | root 0.25% (S7), 0.34% (R8); group 0.41% (S7), 0.54% (G8); top 1.59% on the committed bump points (T16) | S7, R8, G8, T16 |
 | SRAM clock lead | no driving register clocked after its SRAM at FF; aim 20 to 35 ps (specification, Clocks and scan) | root mean leads 19.7 to 51.7 ps, earliest register +7.8 ps (R8); group mean leads -0.7 to 31.8 ps, 1 of 10 SRAMs (`g_macro[9]`) behind a driving register by up to 7.8 ps (S7; S5 and G8: 3 by up to 2.4 ps); root on S7 16.4 to 32.5 ps, earliest register +0.2 ps | S7, R8, G8, `make clock-report-LEVEL` |
-| Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on S7's root and group, and passed through all 12 chains of the top with R1's partition netlists (T4, before T5 reordered the top's chains); the top, the ECO'd group and the ECO'd top have no simulated delivered database (T16 and E7 were lost unsimulated, and S7's are not finished) | S7, S2, S3, S4, T4, `make scan-shift-LEVEL` |
+| Scan chains | every register but the synchronizers | root 1,138 + 1,137 flops (S2), group 1,189 + 1,189 (S4), top 2,882 (clk) + 228 (hclk); shift simulation passes on S7's root, group and ECO'd group, and passed through all 12 chains of the top with R1's partition netlists (T4, before T5 reordered the top's chains); the top, the ECO'd group and the ECO'd top have no simulated delivered database (T16 and E7 were lost unsimulated, and S7's are not finished) | S7, S2, S3, S4, T4, `make scan-shift-LEVEL` |
 | Coverage | 90% lines and branches | 99.7% lines (650 of 652), 99.4% branches (172 of 173) | CI at the freeze commit |
 | Mutants | 26 of 30 at the top | 25 of 30 (83.3%, T16 and M1), 27 (T13, T15), 26 (T14), 25 (T10, T12): survivor 28's proof ends in time in some runs and not in others | M1, T16, T15, T14, T13, T12, T10 |
 | Cells | about 125,000 | 154,205 placed standard cells (top 14,918, root 25,203, group 28,521 four times), most of the excess hold and clock buffers; within each level's ceiling | T16, R8, G8 |
@@ -122,9 +122,9 @@ the SRAMs rest on typical-only views with a 10% derate and are estimates.
 - The ECO'd top (`dalmatian_lpm_eco`) was last signed off on T15's top
   with E7's group: SIGNOFF OPEN, 28 checks pass, with T15's 14 slew pins
   as its one open item. It has not been signed off on T16's top.
-- Scan shift passes on S7's root and group. It has not been simulated on
-  a delivered top, ECO'd group or ECO'd top: T16's top and E7's group were
-  lost unsimulated, and S7's are not finished. The last passing top run is
+- Scan shift passes on S7's root, group and ECO'd group. It has not been
+  simulated on a delivered top or ECO'd top: T16's top was lost
+  unsimulated, and S7's tops are not finished. The last passing top run is
   T4's with R1's partitions, before T5 reordered the top's chains by clock
   leaf. Each of these levels has a row on the pending list.
 - The cell count (about 154,000 placed) is over the estimate of 125,000,
