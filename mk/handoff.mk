@@ -148,6 +148,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/lpm_group_$(corner).lib): $(E
 $(ECO_HANDOFF)/lpm_group.lef: $(ECO_HANDOFF)/lpm_group_slow.lib
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(ECO_HANDOFF)/lpm_group_$(corner).latency: $(ECO_HANDOFF)/lpm_group_$(corner).lib))
 
+# The ECO'd top's sign-off reads the ECO'd group's Liberty at every corner
+eco-top: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/lpm_group_$(corner).lib)
+
 $(eval $(call HANDOFF_RULE,eco,lpm_group,$(ECO_LAYOUT),signoff/lpm_group_eco.toml))
 
 # SELF-TEST

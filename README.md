@@ -175,4 +175,4 @@ rumur (Debian package `rumur`).
 | `make flat-sta`, `make flat-sta-eco`, `make flat-sta-selftest` | flat timing of both levels with every level's netlist and parasitics, the same with the ECO'd group in all four places, and the check's failure on bad inputs |
 | `make bumps` | the top's bump feed points for static IR drop |
 | `make eco-bench`, `make eco-synth`, `make eco-layout`, `make eco-finish`, `make eco-timing`, `make scan-shift-lpm_group_eco` | the ECO patches applied to a copy, its bench, synthesis, layout stage on the group's routed database, final report and GDS, timing, and scan shift simulation |
-| `make eco-top` | the top's GDS merged again with the ECO'd group, for the top's sign-off on the ECO (`signoff/dalmatian_lpm_eco.toml`) |
+| `make eco-top` | the ECO'd group's LEF and its Liberty at every corner, and the top's GDS merged again with the ECO'd group, for the top's sign-off on the ECO (`signoff/dalmatian_lpm_eco.toml`) |
